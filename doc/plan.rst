@@ -1,0 +1,155 @@
+Sibuyan-TLB design plan
+=======================
+
+Sibuyan-TLB is the nested radix TLB and invalidation processor of one server core. It is built in ASAP7 at
+1.05 GHz (``clk``, 952 ps) as one hardened bank partition, ``tlb_bank``, placed four times under the top
+level ``sibuyan_tlb``. What is seen at its ports is specified in the interface document; this plan gives the
+units, the partition boundary, the clocks and resets, the floorplan and the budgets behind them.
+
+Units
+-----
+
+Top level ``sibuyan_tlb``:
+
+- ``snoop_decoder`` takes ``snp_*``, decodes scope, caches and page size, and keeps the 8-entry queue of
+  invalidations and sync markers.
+- ``inval_sequencer`` issues issue-slot invalidations, fills the staging batch, loads the free batch
+  register set, runs the sweep counter and raises ``sync_ack``.
+- ``walk_tracker`` follows 12 walks and their marks.
+- ``request_issue`` owns the core request port and the issue slot, and forms each bank's set index and
+  tag.
+- ``response_merge`` combines the four bank responses and the table caches into ``core_rsp_*``.
+- ``table_caches`` holds the partition-table cache and the process-table cache.
+- ``apb_regs`` is the APB slave and the nest-domain register file.
+- ``reset_sync`` synchronizes each reset in assertion and release.
+- Wrappers: ``sram_256x128``, ``sram_64x256``, ``sram_256x32``, ``clock_gate`` (ICGx1_ASAP7_75t_R, test
+  enable from ``test_mode`` or ``scan_en``) and ``sync_cell`` (two-flop synchronizer).
+
+Bank partition ``tlb_bank``
+---------------------------
+
+The bank holds four TLB ways (one 256x128 SRAM each, 1,024 valid flip-flops), the page-walk cache of one
+level (one 64x256 SRAM, 128 valid flip-flops) and two batch register sets of ``BATCH_DEPTH`` entries. Every
+input and output is registered at the boundary. The top forms the set index and tag for the bank's page size
+or level, so the four copies are one netlist.
+
+======================  =====  =====  ====================================================================
+port                    dir    width  function
+======================  =====  =====  ====================================================================
+``clk``                 in     1      nest clock
+``rst_n``               in     1      synchronous reset, already synchronized at the top
+``bank_req_op``         in     3      0 none, 1 lookup, 2 fill, 3 invalidate, 4 sweep, 5 clear all,
+                                      6 page-walk cache lookup, 7 page-walk cache fill
+``bank_req_set``        in     8      set index (page-walk cache: bits 5:0)
+``bank_req_tag``        in     64     tag, row bits 63:0
+``bank_req_data``       in     64     fill data, row bits 127:64
+``bank_req_caches``     in     2      clear all: bit 0 TLB, bit 1 page-walk cache
+``bank_req_batch``      in     1      batch register set that a sweep read compares with
+``bank_batch_valid``    in     1      load one batch entry
+``bank_batch_set``      in     1      register set loaded
+``bank_batch_index``    in     4      entry loaded, 0 to ``BATCH_DEPTH - 1``
+``bank_batch_value``    in     64     match value over row bits 63:0
+``bank_batch_mask``     in     64     match mask over row bits 63:0
+``bank_batch_caches``   in     2      bit 0 TLB ways, bit 1 page-walk cache ways; 0 is an empty entry
+``bank_rsp_valid``      out    1      lookup or page-walk cache lookup result
+``bank_rsp_hit``        out    1      hit
+``bank_rsp_multi``      out    1      more than one way hit
+``bank_rsp_entry``      out    128    row of the hit way, zero on a miss
+``scan_en``             in     1      scan shift enable
+``test_mode``           in     1      test mode
+``scan_in``             in     4      scan chain inputs
+``scan_out``            out    4      scan chain outputs
+======================  =====  =====  ====================================================================
+
+Operations at the bank, by the pipeline edges of the interface document:
+
+- Lookup: edge 3 reads the four ways of ``set`` and samples their valid bits; edge 4 registers the rows;
+  edge 5 registers the result. A way hits when ``row[63:0] == tag`` and its valid bit was set at edge 3
+  and still is just before edge 5.
+- Fill: edge 3 writes ``{data, tag}`` to the lowest invalid way of ``set`` (else the way of the
+  replacement counter) and sets its valid bit.
+- Invalidate: edge 3 reads the set; edge 5 clears each way with ``row[63:0] == tag``.
+- Sweep: edge 3 reads the set and, for ``set < 64``, page-walk cache row ``set[5:0]``; edge 5 clears every
+  way that matches an entry of register set ``batch``: ``((row[63:0] ^ value) & mask) == 0`` and the
+  entry's cache bit for that way.
+- Clear all: edge 5 clears every valid bit of the caches named.
+- Page-walk cache lookup: as a lookup, on the two ways of row ``set[5:0]``.
+- Page-walk cache fill: edge 3 reads the row; edge 4 writes it back with the lowest invalid way (else the
+  way of the replacement bit) replaced by ``{data, tag}``, and sets its valid bit. The top leaves the next
+  slot empty.
+
+A set and a clear of one valid bit at the same edge leave it clear. A batch entry is written at the edge
+after its ``bank_batch_valid`` is sampled at the boundary register; the top loads a register set only
+while no sweep read of that set is in flight.
+
+Top-level unit ports
+--------------------
+
+The table caches follow the bank's pipeline edges, so that every lookup is answered at edge 6. Their
+request comes from the top input register (after edge 1) and is registered again at edge 2.
+
+``table_caches``:
+
+======================  =====  =====  ====================================================================
+port                    dir    width  function
+======================  =====  =====  ====================================================================
+``clk``, ``rst_n``      in     1      nest clock, synchronized nest reset
+``test_enable``         in     1      clock-gate test enable (``test_mode`` or ``scan_en``)
+``tc_req_op``           in     3      0 none, 1 partition lookup, 2 partition fill, 3 process lookup,
+                                      4 process fill, 5 sweep read, 6 clear all
+``tc_req_lpid``         in     12     LPID
+``tc_req_pid``          in     20     PID
+``tc_req_entry``        in     128    fill entry
+``tc_req_set``          in     8      sweep set
+``tc_req_batch``        in     1      batch register set of a sweep read
+``tc_batch_valid``      in     1      load one batch entry
+``tc_batch_set``        in     1      register set loaded
+``tc_batch_index``      in     4      entry loaded
+``tc_batch_enable``     in     1      entry applies to the table caches; 0 is an empty entry
+``tc_batch_match_pid``  in     1      entry matches the PID too (process scope)
+``tc_batch_lpid``       in     12     LPID
+``tc_batch_pid``        in     20     PID
+``tc_rsp_valid``        out    1      lookup result, registered at edge 5
+``tc_rsp_hit``          out    1      hit
+``tc_rsp_multi``        out    1      both partition-table ways hit
+``tc_rsp_entry``        out    128    entry of the hit, zero on a miss
+======================  =====  =====  ====================================================================
+
+A sweep read of set ``s`` clears process-table entry ``s`` if it is valid and its tag matches an enabled
+entry of the batch (LPID, and PID where ``match_pid``), and, for ``s < 64``, each partition-table way of set
+``s`` whose LPID equals an enabled entry's. Clear all clears every valid bit of both caches.
+
+``apb_regs`` holds the APB slave in the ``pclk`` domain and the register file in the nest domain:
+
+==========================  =====  =====  ================================================================
+port                        dir    width  function
+==========================  =====  =====  ================================================================
+``pclk``, ``apb_rst_n``     in     1      APB clock, synchronized APB reset
+``apb_*``                   in/out        the APB port of the interface document
+``clk``, ``rst_n``          in     1      nest clock, synchronized nest reset
+``nest_in_reset``           in     1      nest domain in reset, already synchronized to ``pclk``
+``control_lookup_enable``   out    1      ``CONTROL`` bit 0, nest domain
+``control_fill_enable``     out    1      ``CONTROL`` bit 1, nest domain
+``error_snoop``             in     1      one-cycle pulse: reserved snoop encoding
+``error_snoop_data``        in     32     bits 31:0 of that message
+``error_multi``             in     1      one-cycle pulse: multiple hit
+``error_op``                in     1      one-cycle pulse: reserved core operation
+``splinter``                in     4      splinter flags
+``sync_ack``                in     1      sync acknowledge, counted in ``SYNC_COUNT``
+==========================  =====  =====  ================================================================
+
+``reset_sync`` synchronizes one reset to one clock in three flip-flops:
+
+======================  =====  =====  ====================================================================
+port                    dir    width  function
+======================  =====  =====  ====================================================================
+``clk``                 in     1      clock
+``reset_in_n``          in     1      raw reset pin
+``test_mode``           in     1      bypass: ``reset_n = reset_in_n``
+``reset_n``             out    1      third stage, drives the logic's synchronous resets
+``ready_n``             out    1      low only when the second and third stages are both out of reset;
+                                      port readies are forced low while it is high
+======================  =====  =====  ====================================================================
+
+Stage 1 drives only stage 2. ``ready_n`` is high whenever stage 2 or stage 3 holds the reset, so a port's
+ready falls one cycle before the logic's reset begins and rises in the cycle after the logic leaves it.

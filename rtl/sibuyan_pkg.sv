@@ -75,4 +75,78 @@ package sibuyan_pkg;
   localparam logic [11:0] REG_SYNC_COUNT = 12'h014;
   localparam logic [31:0] ID_VALUE = 32'h5354_4c42;
 
+  // TOP-LEVEL PIPELINE
+  localparam int PAGE_BITS = EA_BITS - 12;   // ea[51:12]
+  localparam int ISSUE_STAGES = 5;           // slot to edge 5 of an issue-slot invalidation
+  localparam int PENDING_RECORDS = 3 * BATCH_DEPTH + ISSUE_STAGES;
+  localparam int SWEEP_EARLY_READS = BATCH_DEPTH + 8;
+
+  // TABLE CACHE OPERATIONS
+  localparam logic [2:0] TC_NOP = 3'd0;
+  localparam logic [2:0] TC_PRT_LOOKUP = 3'd1;
+  localparam logic [2:0] TC_PRT_FILL = 3'd2;
+  localparam logic [2:0] TC_PRC_LOOKUP = 3'd3;
+  localparam logic [2:0] TC_PRC_FILL = 3'd4;
+  localparam logic [2:0] TC_SWEEP = 3'd5;
+  localparam logic [2:0] TC_CLEAR_ALL = 3'd6;
+
+  // WALKS AN INVALIDATION MAY COVER
+  localparam logic [1:0] COVER_ALL = 2'd0;
+  localparam logic [1:0] COVER_PARTITION = 2'd1;   // LPID
+  localparam logic [1:0] COVER_PROCESS = 2'd2;     // LPID and PID
+  localparam logic [1:0] COVER_PAGE = 2'd3;        // LPID, PID and the page of size AP
+
+  // Lowest EA bit of the set index of bank or page size SIZE, and of its virtual page tag
+  function automatic int page_low(input int size);
+    case (size)
+      0: page_low = 12;
+      1: page_low = 16;
+      2: page_low = 21;
+      default: page_low = 30;
+    endcase
+  endfunction
+
+  function automatic int tag_low(input int bank);
+    tag_low = page_low(bank) + 8;
+  endfunction
+
+  // Unapplied invalidation, as the walk tracker compares it
+  typedef struct packed {
+    logic [1:0] walk_scope;
+    logic [1:0] size;
+    logic [LPID_BITS-1:0] lpid;
+    logic [PID_BITS-1:0] pid;
+    logic [PAGE_BITS-1:0] page;
+    logic [SYNC_NUMBER_BITS-1:0] stamp;          // next sync to arrive; a sync's own number
+  } inval_record_t;
+
+  // Snoop queue entry with its actions decoded
+  typedef struct packed {
+    logic sync;
+    logic issue_invalidate;                      // clear one set of TLB bank AP
+    logic issue_clear_all;                       // clear every valid bit of the caches named
+    logic batch;                                 // one batch entry for the caches named
+    logic splinter;                              // masked batch entry while a smaller bank is splintered
+    logic [2:0] caches;
+    logic match_pid;
+    inval_record_t record;
+  } queue_entry_t;
+
+  // Batch entry in top form, before each bank's value and mask are formed
+  typedef struct packed {
+    logic [2:0] caches;
+    logic match_pid;
+    logic masked;                                // TLB of the banks below AP, page bits above AP
+    inval_record_t record;
+  } batch_entry_t;
+
+  // Operation of one pipeline stage, for its response at edge 6
+  typedef struct packed {
+    logic valid;
+    logic lookup;
+    logic dropped;
+    logic [3:0] op;
+    logic [WALK_ID_BITS-1:0] walk;
+  } response_track_t;
+
 endpackage

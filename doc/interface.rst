@@ -11,8 +11,8 @@ Conventions
 
 - Every port of the ``clk`` domain is sampled at the rising edge of ``clk``. A transfer on a valid/ready
   channel happens at an edge where both are high.
-- A cycle is named by the edge that ends it. A request transferred at edge 0 is in the top input register
-  after edge 0, so the edges of its pipeline are numbered from 1 (see `Pipeline`_).
+- Pipeline edges are numbered from the edge at which a request is transferred at the core port, edge 0.
+  The port register captures it there, and the top input register at edge 1 (see `Pipeline`_).
 - Bits are numbered from the least significant, bit 0. The Power ISA numbering of the reference
   (Microwatt MMU radix walk source) is not used here.
 - EA means effective address (52 bits implemented), RA real address (56 bits), LPID the 12-bit logical
@@ -152,14 +152,17 @@ row bits     contents
 ===========  ============================================================================
 
 A lookup hits a way whose valid bit is set and whose bits 63:0 equal those formed from the request. The
-response entry is the whole row. Bits 63:52 of ``core_req_ea`` are ignored everywhere. A nested translation
+response entry is the whole row. Bits 63:52 of ``core_req_ea`` are ignored, except in host-level page-walk
+cache operations, which use bits 55:0 of the guest real address; bits 63:56 are always ignored. A nested translation
 is filled at the smaller of its guest and host page sizes, which the core gives in ``core_req_size``; the
 guest page size travels in the entry. A fill whose ``size`` is smaller than its guest page size sets the
 sticky splinter flag of bank ``size`` (register ``SPLINTER``). The flags are cleared only by nest reset and
 by an all-scope invalidation of the TLB.
 
-The fill way is the lowest-numbered invalid way of the set, or else the way named by the bank's replacement
-counter, which advances on every fill that finds no invalid way. A fill never checks for an existing equal
+The fill way is the lowest-numbered invalid way of the set, judged just before edge 3, or else the way named
+by the bank's replacement counter. The counter is two bits for the whole bank, reset to 0, and advances by one
+after each fill that finds no invalid way. A dropped fill never reaches the bank and moves nothing. The
+splinter flag is set at the edge at which the fill wins the issue slot. A fill never checks for an existing equal
 entry: the core fills only after a miss, and a duplicate that results from a race is reported as a multiple
 hit (see `Multiple hits`_).
 
@@ -176,16 +179,19 @@ operation.
 ===========  ======================================  ======================================
 way bits     guest entry (``host = 0``)              host entry (``host = 1``)
 ===========  ======================================  ======================================
-19:0         PID                                     ``ea[55:s+37]``, zero-extended
+19:0         PID                                     ``ea[55:s+37]``, zero-extended (zero at
+                                                     levels 1 and 2)
 31:20        LPID                                    LPID
-62:32        ``ea[51:s+6]``, zero-extended           ``ea[s+36:s+6]``
+62:32        ``ea[51:s+6]``, zero-extended           ``ea[s+36:s+6]``, bits above 55 zero
 63           0                                       1
 127:64       ``core_req_entry[63:0]`` of the fill    the same
 ===========  ======================================  ======================================
 
 The set index is ``ea[s+5:s]``. A lookup hits a valid way whose bits 63:0 equal the request's; the response
 entry is the whole 128-bit way. The SRAM has no write mask, so a fill reads the row, replaces its own way
-and writes the row back (see `Pipeline`_).
+and writes the row back (see `Pipeline`_). The fill way is the lowest invalid way of the row, judged at edge
+3 after that edge's clears, or else the way of the bank's page-walk cache replacement bit, which is reset to 0
+and toggles after each fill that finds no invalid way.
 
 Table caches
 ~~~~~~~~~~~~
@@ -238,9 +244,9 @@ the operands name.
 scope                              action
 =================================  ==========================================================================
 EA, PRS 1, RIC 0                   TLB bank AP: clear the matching way of one set, in one issue slot. If the
-                                   splinter flag of a smaller bank is set, also a batch entry for the smaller
-                                   banks that matches LPID, PID and the virtual page tag bits above page
-                                   size AP.
+                                   splinter flag of any smaller bank is set, also a batch entry for every
+                                   smaller bank that matches LPID, PID and the virtual page tag bits at or
+                                   above page size AP.
 EA, PRS 1, RIC 1                   batch entry matching LPID and PID in the page-walk cache.
 EA, PRS 1, RIC 2                   as RIC 0, plus a batch entry matching LPID and PID in the page-walk cache
                                    and the process-table cache.
@@ -250,6 +256,13 @@ process                            batch entry matching LPID and PID in the cach
 partition                          batch entry matching the LPID in the caches that RIC names.
 all                                one issue slot that clears every valid bit of the caches that RIC names.
 =================================  ==========================================================================
+
+An EA invalidation with PRS 1 and RIC 2 whose masked TLB entry is needed takes two batch entries, one for the
+masked TLB match and one for the page-walk and table caches, because a bank compares its TLB and page-walk
+cache ways with one value and mask. The splinter flags are read when the invalidation leaves the queue
+head. A masked entry compares only the virtual page tag bits at or above page size AP, not the set index, and
+a process-scoped entry compares bits 31:0, which in a host-level page-walk cache entry hold address bits:
+both only over-invalidate.
 
 RIC 2 names the TLB, the page-walk cache and both table caches; a batch entry for the table caches clears
 process-table cache entries by LPID and PID (or LPID alone) and partition-table cache entries by LPID. An
@@ -265,7 +278,8 @@ leaves the head when no earlier sync is waiting for its acknowledge. An entry th
 batch is full, or an earlier sync is waiting) holds back the queue behind it.
 
 The staging batch closes when it holds an entry, one of the two batch register sets is free, and either no
-sweep runs, the running sweep has at most ``BATCH_DEPTH + 8`` reads left, or the staging batch is full. It is
+sweep runs, the running sweep has at most ``BATCH_DEPTH + 8`` reads left, or the staging batch is full. A
+loaded register set whose sweep has not started counts as a running sweep with 256 reads left. It is
 then copied to the free register set and loaded into the banks, one entry a cycle over ``BATCH_DEPTH``
 cycles; a register set is free again once the sweep that used it has passed edge 5 of its last read. A sweep reads every set of all four banks, in order from set 0, one
 read per issue slot, and compares each read way with every entry of its batch. Page-walk cache row ``s`` and
@@ -317,8 +331,8 @@ Where one operation's edge-5 clear meets another's read, the outcome is fixed as
   a fill's write compares the old row, and so may clear the new entry. Both outcomes only over-invalidate.
 - A fill after a lookup in slot order does not change the lookup's outcome.
 - A sweep read and a lookup of the same set in any order: the lookup follows the first rule.
-- An all-scope invalidation takes the issue slot, so every fill issued before it is cleared and no fill
-  issued after it is.
+- An all-scope invalidation takes the issue slot, so every fill issued before it is cleared. A fill issued in
+  one of the two slots after it may be cleared or kept (the order is free), and a later fill is kept.
 
 Walks and fills
 ---------------
@@ -331,8 +345,10 @@ An invalidation *may cover* a walk when:
 - IS all, or a reserved encoding: always;
 - IS partition, or EA with PRS 0: the LPIDs are equal, whatever the walk's PID and EA;
 - IS process: LPID and PID are equal;
-- IS EA with PRS 1: LPID and PID are equal and the walk's EA lies in the page of size AP at the
-  invalidation's EA.
+- IS EA with PRS 1 and RIC 0: LPID and PID are equal and the walk's EA lies in the page of size AP at the
+  invalidation's EA;
+- IS EA with PRS 1 and RIC 1 or 2: LPID and PID are equal. A changed directory entry covers far more than
+  one page, so any walk of the process may have read it.
 
 This holds whatever caches the walk used, because a walk may have read the old entry from memory.
 
@@ -384,11 +400,11 @@ offset   name                 access  contents                                  
 0x00C    ``ERROR_SNOOP``      RO      bits 31:0 of the first reserved snoop message since       0
                                       ``ERROR_STATUS`` bit 0 was last clear
 0x010    ``SPLINTER``         RO      bits 3:0 the splinter flags of banks 0 to 3               0
-0x014    ``SYNC_COUNT``       RO      sync acknowledges since nest reset, wrapping               0
+0x014    ``SYNC_COUNT``       RO      sync acknowledges since nest reset, 32 bits, wrapping      0
 =======  ===================  ======  ======================================================  ============
 
-``apb_pstrb`` selects the bytes written; ``apb_pprot`` is ignored. With lookup enable clear, every lookup
-misses. With fill enable clear, every fill is dropped. Other bits read as zero and ignore writes.
+``apb_pstrb`` selects the bytes written; ``apb_pprot`` is ignored. With lookup enable clear, every lookup of
+the four kinds misses and no multiple hit is reported. With fill enable clear, every fill is dropped. Other bits read as zero and ignore writes.
 
 Resets
 ------
@@ -403,7 +419,8 @@ Nest reset (``rst_n``)
   it, so no transfer is accepted while the logic is in reset, and the first cycle after release accepts
   normally. The nest reset is shared with the core's walker and the ring stop: walks and syncs in flight are
   abandoned on both sides, and no acknowledge is given for a sync that arrived before it. APB accesses wait
-  with ``apb_pready`` low while the nest domain is in reset, and complete once it is released.
+  with ``apb_pready`` low while the nest domain is in reset, and complete once it is released, on the
+  registers' reset values.
 
 APB reset (``presetn``)
   Resets only the APB slave and its half of the handshake. ``apb_pready`` is low while it is in reset.

@@ -153,3 +153,45 @@ port                    dir    width  function
 
 Stage 1 drives only stage 2. ``ready_n`` is high whenever stage 2 or stage 3 holds the reset, so a port's
 ready falls one cycle before the logic's reset begins and rises in the cycle after the logic leaves it.
+
+Clocks and resets
+-----------------
+
+``clk`` is 952 ps, the 1.05 GHz nest clock (a quarter of the DDR5-8400 I/O clock), delivered undivided.
+``pclk`` is 10 ns and asynchronous to it. In scan shift both run at 10 ns.
+
+Every flip-flop has a synchronous reset, because the ASAP7 scan flip-flops (SDFH) have no asynchronous
+one. Each reset pin is therefore synchronized in assertion and release by ``reset_sync``. The nest reset
+also drives ``core_req_ready`` and ``snp_ready`` low through ``ready_n``, so no transfer is accepted while the
+logic behind the port is in reset. The bank takes the synchronized nest reset as an ordinary synchronous
+input.
+
+The only clock-domain crossings are the APB register handshake (a request and an acknowledge, each through a
+``sync_cell``, with the data held stable while the request is up) and the nest reset brought into the
+``pclk`` domain for ``apb_pready``. Their paths are bounded by a maximum delay of one ``clk`` period in the
+constraints, not cut.
+
+Clock insertion delay at the slow corner is at most 595 ps to every flip-flop and SRAM clock pin, with skew
+within 100 ps, measured flat across the hierarchy. We split it as follows.
+
+=========================================  ==========
+segment                                    budget
+=========================================  ==========
+``clk`` pin to each bank's clock pin       250 ps
+bank clock pin to its flip-flops and SRAMs 300 ps
+margin                                     45 ps
+=========================================  ==========
+
+The top's own flip-flops and its three SRAMs are balanced to the same total as the bank's registers. The
+SRAM clock pins hang on the register tree, not on a separate macro tree.
+
+Top-to-bank timing
+~~~~~~~~~~~~~~~~~~
+
+A path from a top register to a bank register (or back) crosses the partition pin once. Of the 952 ps
+period, 30 ps go to setup uncertainty, up to 100 ps to skew between the two registers, and about 5% of the
+unshared clock path to the late derate, which leaves about 800 ps for data. We give the bank side at most
+100 ps, from the pin to its first register or from its last register to the pin, because the bank registers
+every port right at its edge. The top side gets the rest, about 670 ps after the setup time of the capturing
+register. The bank's constraints state the 100 ps as input and output delays, and a flat timing run over
+both netlists checks the sum.

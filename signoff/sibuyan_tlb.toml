@@ -1,0 +1,51 @@
+include = "signoff/sibuyan_tlb.limits.toml"
+design = "designs/sibuyan_tlb.json"
+
+[files]
+synth = "build/sibuyan_tlb/synth.v"
+odb = "build/sibuyan_tlb/final.odb"
+gds = "build/sibuyan_tlb/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/sibuyan_tlb.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/sibuyan_tlb.sdc"]
+
+[[macro]]
+name = "tlb_bank"
+lef = "build/tlb_bank/tlb_bank.lef"
+gds = "build/tlb_bank/final.gds"
+lib = { slow = "build/tlb_bank/tlb_bank_slow.lib", typical = "build/tlb_bank/tlb_bank_typical.lib", fast = "build/tlb_bank/tlb_bank_fast.lib" }
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["models/fakeram7_256x32.sv"]
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "nest reset pin, synchronized in assertion and release by three flip-flops"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+modes = ["func"]
+reason = "APB reset pin, synchronized in assertion and release by three flip-flops"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in at the floorplan and stitched by location after global placement"

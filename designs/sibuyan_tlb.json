@@ -20,25 +20,77 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.952, "target_ns": 0.952},
-    {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 0.952,
+      "target_ns": 0.952
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "sibuyan_tlb_tb",
-    "files": ["tb/tlb_reference.sv", "tb/sibuyan_tlb_tb.sv"],
+    "files": [
+      "tb/tlb_reference.sv",
+      "tb/sibuyan_tlb_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=throughput",
+      "+test=nest_reset",
+      "+test=apb_reset",
+      "+test=errors",
+      "+test=races",
+      "+test=walks",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=random +seed=4"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "tb/tlb_reference.sv",
-  "macros": ["tlb_bank", "fakeram_256x128", "fakeram7_64x256", "fakeram7_256x32"],
+  "macros": [
+    "tlb_bank",
+    "fakeram_256x128",
+    "fakeram7_64x256",
+    "fakeram7_256x32"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/flow.mk", "sdc": ["flow/sdc/sibuyan_tlb.sdc"]},
-  "goal": {"figure": "bench_sweep_cycles", "claimed": 512},
-  "lineage": {"kind": "own", "documents": ["Microwatt MMU radix walk source"]}
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "flow/sdc/sibuyan_tlb.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_sweep_cycles",
+    "claimed": 512
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Microwatt MMU radix walk source"
+    ]
+  }
 }

@@ -8,8 +8,18 @@
     "rtl/tlb_bank.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 0.952, "target_ns": 0.952}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.952,
+      "target_ns": 0.952
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "sibuyan_tlb_tb",
     "instance": "dut.u_bank0",
@@ -32,13 +42,42 @@
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=throughput",
+      "+test=nest_reset",
+      "+test=apb_reset",
+      "+test=errors",
+      "+test=races",
+      "+test=walks",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=random +seed=4"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "tb/tlb_reference.sv",
-  "macros": ["fakeram_256x128", "fakeram7_64x256"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_64x256"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/flow.mk", "sdc": ["flow/sdc/tlb_bank.sdc"]},
-  "goal": {"figure": "bench_sweep_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["Microwatt MMU radix walk source"]}
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "flow/sdc/tlb_bank.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_sweep_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Microwatt MMU radix walk source"
+    ]
+  }
 }

@@ -322,10 +322,11 @@ edge  lookup, fill or issue-slot invalidation          sweep read
 
 Where one operation's edge-5 clear meets another's read, the outcome is fixed as follows.
 
-- A lookup hits only if the way was valid both when its set was read (edge 3) and just before its edge 5.
-  A clear at any edge up to and including the lookup's edge 4 therefore removes the hit, and a clear at the
-  lookup's own edge 5 does not. Such a lookup may still return the old entry, but its response comes before
-  the ``sync_ack`` that covers the clear.
+- A lookup hits only if the way was valid when its set was read (edge 3) and no clear of that way took
+  effect at its edge 3 or 4. A clear at any edge up to and including the lookup's edge 4 therefore removes
+  the hit, even if a later fill sets the bit again, and a clear at the lookup's own edge 5 does not. Such a
+  lookup may still return the old entry, but its response comes before the ``sync_ack`` that covers the
+  clear.
 - A fill that sets a valid bit at the same edge as a clear of that bit loses: the bit is clear afterwards.
   A clear also removes a fill written at an earlier edge whose way matches. A sweep whose read came before
   a fill's write compares the old row, and so may clear the new entry. Both outcomes only over-invalidate.
@@ -414,10 +415,10 @@ last drives logic. Every flip-flop of the block has a synchronous reset.
 
 Nest reset (``rst_n``)
   Clears every valid bit, the queue, both batches, the walk tracker, the splinter flags, the pipeline and
-  the nest-domain registers, including ``CONTROL``. ``snp_ready`` and ``core_req_ready`` are low from the
-  edge after the second synchronizer stage samples the reset until the edge at which the third releases
-  it, so no transfer is accepted while the logic is in reset, and the first cycle after release accepts
-  normally. The nest reset is shared with the core's walker and the ring stop: walks and syncs in flight are
+  the nest-domain registers, including ``CONTROL``. ``snp_ready`` and ``core_req_ready`` follow the third
+  synchronizer stage, which also resets the logic: they are low at every edge at which the logic is reset
+  and high from the first edge after release, which accepts normally. A transfer accepted at the edge
+  before the logic's first reset edge is abandoned by the reset. The nest reset is shared with the core's walker and the ring stop: walks and syncs in flight are
   abandoned on both sides, and no acknowledge is given for a sync that arrived before it. APB accesses wait
   with ``apb_pready`` low while the nest domain is in reset, and complete once it is released, on the
   registers' reset values.

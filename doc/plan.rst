@@ -138,7 +138,8 @@ port                        dir    width  function
 ``sync_ack``                in     1      sync acknowledge, counted in ``SYNC_COUNT``
 ==========================  =====  =====  ================================================================
 
-``reset_sync`` synchronizes one reset to one clock in three flip-flops:
+``reset_sync`` synchronizes one reset to one clock in three flip-flops, of which only the third drives
+anything outside the chain:
 
 ======================  =====  =====  ====================================================================
 port                    dir    width  function
@@ -147,12 +148,11 @@ port                    dir    width  function
 ``reset_in_n``          in     1      raw reset pin
 ``test_mode``           in     1      bypass: ``reset_n = reset_in_n``
 ``reset_n``             out    1      third stage, drives the logic's synchronous resets
-``ready_n``             out    1      low only when the second and third stages are both out of reset;
-                                      port readies are forced low while it is high
 ======================  =====  =====  ====================================================================
 
-Stage 1 drives only stage 2. ``ready_n`` is high whenever stage 2 or stage 3 holds the reset, so a port's
-ready falls one cycle before the logic's reset begins and rises in the cycle after the logic leaves it.
+The port readies are gated by the same ``reset_n``, so they are low at every edge at which the logic behind
+them is reset. Taking them from an earlier stage would drop them one cycle sooner, but a stage that feeds
+anything besides the next flip-flop can pass on a metastable value.
 
 Clocks and resets
 -----------------

@@ -54,9 +54,6 @@ module sibuyan_tlb
   logic nest_rst_n;
   logic nest_ready_n;
   logic apb_rst_n;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic apb_ready_n;                     // the APB slave holds pready low itself
-  /* verilator lint_on UNUSEDSIGNAL */
   logic nest_out_of_reset;
 
   assign test_enable = test_mode | scan_en;
@@ -65,16 +62,18 @@ module sibuyan_tlb
     .clk(clk),
     .reset_in_n(rst_n),
     .test_mode(test_mode),
-    .reset_n(nest_rst_n),
-    .ready_n(nest_ready_n)
+    .reset_n(nest_rst_n)
   );
+
+  // The readies follow the same synchronized reset as the logic behind them, so they are low at
+  // every edge at which that logic is reset and high from the first edge after release.
+  assign nest_ready_n = ~nest_rst_n;
 
   reset_sync u_apb_reset (
     .clk(pclk),
     .reset_in_n(presetn),
     .test_mode(test_mode),
-    .reset_n(apb_rst_n),
-    .ready_n(apb_ready_n)
+    .reset_n(apb_rst_n)
   );
 
   // The synchronizer resets to "nest in reset", so the APB side never sees a nest domain

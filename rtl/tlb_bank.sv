@@ -117,6 +117,9 @@ module tlb_bank
   // PIPELINE REGISTERS (EDGES 3 AND 4)
 
   logic [WAYS-1:0] tlb_valid_read;
+  logic [WAYS-1:0] tlb_cleared_read;
+  logic [WAYS-1:0] tlb_cleared_stage3;
+  logic [PWC_WAYS-1:0] pwc_cleared_stage3;
   logic [PWC_WAYS-1:0] pwc_valid_read;
   logic [PWC_WAYS-1:0] pwc_cleared_read;
 
@@ -129,6 +132,7 @@ module tlb_bank
   logic [WAYS-1:0] s3_tlb_valid;                 // sampled at edge 3
   logic [PWC_WAYS-1:0] s3_pwc_valid;             // sampled at edge 3
   logic [PWC_WAYS-1:0] s3_pwc_cleared;           // cleared at edge 3
+  logic [WAYS-1:0] s3_tlb_cleared;               // cleared at edge 3
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -141,6 +145,7 @@ module tlb_bank
       s3_tlb_valid <= '0;
       s3_pwc_valid <= '0;
       s3_pwc_cleared <= '0;
+      s3_tlb_cleared <= '0;
     end else begin
       s3_op <= s2_op;
       s3_set <= s2_set;
@@ -151,6 +156,7 @@ module tlb_bank
       s3_tlb_valid <= tlb_valid_read;
       s3_pwc_valid <= pwc_valid_read;
       s3_pwc_cleared <= pwc_cleared_read;
+      s3_tlb_cleared <= tlb_cleared_read;
     end
   end
 
@@ -161,6 +167,8 @@ module tlb_bank
   logic s4_batch;
   logic [WAYS-1:0] s4_tlb_valid;
   logic [PWC_WAYS-1:0] s4_pwc_valid;
+  logic [WAYS-1:0] s4_tlb_cleared;               // cleared at edge 3 or 4
+  logic [PWC_WAYS-1:0] s4_pwc_cleared;           // cleared at edge 3 or 4
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -171,6 +179,8 @@ module tlb_bank
       s4_batch <= 1'b0;
       s4_tlb_valid <= '0;
       s4_pwc_valid <= '0;
+      s4_tlb_cleared <= '0;
+      s4_pwc_cleared <= '0;
     end else begin
       s4_op <= s3_op;
       s4_set <= s3_set;
@@ -179,6 +189,8 @@ module tlb_bank
       s4_batch <= s3_batch;
       s4_tlb_valid <= s3_tlb_valid;
       s4_pwc_valid <= s3_pwc_valid;
+      s4_tlb_cleared <= s3_tlb_cleared | tlb_cleared_stage3;
+      s4_pwc_cleared <= s3_pwc_cleared | pwc_cleared_stage3;
     end
   end
 
@@ -517,7 +529,32 @@ module tlb_bank
     end
   end
 
-  // Clears of the row that stage 2 reads
+  // Clears of the set that stage 2 reads, and of the set that stage 3 holds
+  always_comb begin
+    tlb_cleared_read = '0;
+    tlb_cleared_stage3 = '0;
+    if (tlb_clear_all) begin
+      tlb_cleared_read = '1;
+      tlb_cleared_stage3 = '1;
+    end else begin
+      if (s4_set == s2_set) begin
+        tlb_cleared_read = tlb_clear_ways;
+      end
+      if (s4_set == s3_set) begin
+        tlb_cleared_stage3 = tlb_clear_ways;
+      end
+    end
+  end
+
+  always_comb begin
+    pwc_cleared_stage3 = '0;
+    if (pwc_clear_all) begin
+      pwc_cleared_stage3 = '1;
+    end else if (s4_row == s3_row) begin
+      pwc_cleared_stage3 = pwc_clear_ways;
+    end
+  end
+
   always_comb begin
     pwc_cleared_read = '0;
     if (pwc_clear_all) begin
@@ -529,20 +566,15 @@ module tlb_bank
 
   // LOOKUP RESULT (EDGE 5)
 
-  logic [WAYS-1:0] tlb_valid_now;
-  logic [PWC_WAYS-1:0] pwc_valid_now;
   logic [WAYS+PWC_WAYS-1:0] hit_ways;
   logic [WAYS+PWC_WAYS-1:0] hit_first;
   logic [WAYS+PWC_WAYS-1:0][ROW_BITS-1:0] hit_rows;
   logic [ROW_BITS-1:0] hit_entry;
 
-  // A hit needs the valid bit as sampled at edge 3 and as it stands just before edge 5. So a
-  // clear at edge 3 or 4 removes the hit, and a fill that lands after the read adds none.
-  assign tlb_valid_now = tlb_valid[s4_set];
-  assign pwc_valid_now = pwc_valid[s4_row];
-
-  assign hit_ways[WAYS-1:0] = s4_lookup ? (tlb_tag_match & s4_tlb_valid & tlb_valid_now) : '0;
-  assign hit_ways[WAYS+PWC_WAYS-1:WAYS] = s4_pwc_lookup ? (pwc_tag_match & s4_pwc_valid & pwc_valid_now) : '0;
+  // A hit needs the valid bit as sampled at edge 3 and no clear of the way at edge 3 or 4. A fill
+  // that sets the bit again after a clear brings other data than the row that was read.
+  assign hit_ways[WAYS-1:0] = s4_lookup ? (tlb_tag_match & s4_tlb_valid & ~s4_tlb_cleared) : '0;
+  assign hit_ways[WAYS+PWC_WAYS-1:WAYS] = s4_pwc_lookup ? (pwc_tag_match & s4_pwc_valid & ~s4_pwc_cleared) : '0;
   assign hit_first = hit_ways & (~hit_ways + (WAYS + PWC_WAYS)'(1));
   assign hit_rows = {pwc_row, tlb_row};
 

@@ -14,6 +14,32 @@ sdc = ["flow/sdc/sibuyan_tlb.sdc"]
 name = "shift"
 sdc = ["flow/sdc/sibuyan_tlb.sdc"]
 
+# PORT BUDGETS
+# The core, sync, snoop and APB budgets are the specification's and stand in its limits. Scan ports
+# follow the clock of their chain; every other port keeps the same driver and load. In shift every
+# port keeps its functional budget or more.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.476]
+output_ns = [0.0, 0.476]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.34]
+output_ns = [0.0, 0.34]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
 [[macro]]
 name = "tlb_bank"
 lef = "build/tlb_bank/tlb_bank.lef"

@@ -14,6 +14,25 @@ sdc = ["flow/sdc/tlb_bank.sdc"]
 name = "shift"
 sdc = ["flow/sdc/tlb_bank.sdc"]
 
+# PORT BUDGETS
+# Every bank port is registered at its pin and keeps 100 ps inside the bank; the top takes the rest
+# of the period after 30 ps of uncertainty. Shift times the same split of its 10 ns period.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.822]
+output_ns = [0.0, 0.822]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 9.87]
+output_ns = [0.0, 9.87]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["models/fakeram_256x128.sv"]

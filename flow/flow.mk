@@ -1,0 +1,210 @@
+THREADS ?= 8
+BUILD_DIR ?= build
+RTL_DIR ?= rtl
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+YOSYS ?= yosys
+OPENROAD ?= openroad
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+.SECONDARY:
+export TMPDIR := /tmp
+
+BANK := tlb_bank
+TOP := sibuyan_tlb
+BANK_DIR := $(BUILD_DIR)/$(BANK)
+TOP_DIR := $(BUILD_DIR)/$(TOP)
+LIB_DIR := $(BUILD_DIR)/lib
+
+# KIT VIEWS
+# Liberty is unpacked into the build folder, since ABC reads no compressed files.
+VT_FLAVORS ?= LVT RVT SLVT
+kit_libs = $(foreach vt,$(VT_FLAVORS),\
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib)
+SLOW_LIBS := $(call kit_libs,SS)
+TYPICAL_LIBS := $(call kit_libs,TT)
+FAST_LIBS := $(call kit_libs,FF)
+SRAM_NAMES := fakeram_256x128 fakeram7_64x256 fakeram7_256x32
+SRAM_LIBS := $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
+SRAM_LEFS := $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/lef/$(name).lef)
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+$(BANK_DIR)/logs $(TOP_DIR)/logs:
+	mkdir -p $@ $(@D)/reports
+
+$(LIB_DIR)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib.gz
+	@mkdir -p $(@D)
+	gunzip -c $< > $@
+
+$(LIB_DIR)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
+	@mkdir -p $(@D)
+	cp $< $@
+
+# RTL
+BANK_RTL ?= $(addprefix $(RTL_DIR)/,sibuyan_pkg.sv sync_cell.sv clock_gate.sv \
+  sram_256x128.sv sram_64x256.sv tlb_bank.sv)
+TOP_RTL ?= $(sort $(wildcard $(RTL_DIR)/*.sv))
+
+# SYNTHESIS SETTINGS
+SYNTH_PERIOD_PS ?= 952
+SYNTH_DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFASRHQN* DFFL* DHL* DLL*
+SYNTH_SETTINGS = SYNTH_PERIOD_PS='$(SYNTH_PERIOD_PS)' SYNTH_DONT_USE='$(SYNTH_DONT_USE)' \
+  SYNTH_LIBS='$(SLOW_LIBS)' SYNTH_DFF_LIBS='$(filter %SEQ_$(firstword $(VT_FLAVORS))_SS_nldm_220123.lib,$(SLOW_LIBS))' \
+  SYNTH_DRIVER='BUFx2_ASAP7_75t_L' SYNTH_LOAD_FF=3.9 \
+  SYNTH_TIEHI='TIEHIx1_ASAP7_75t_L H' SYNTH_TIELO='TIELOx1_ASAP7_75t_L L' SYNTH_BUFFER='BUFx2_ASAP7_75t_L A Y'
+
+# IMPLEMENTATION SETTINGS
+# Cells the resizer must not pick: the platform's congestion list, clock gates, and flops without a
+# scan twin.
+PLACE_DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFHQN* DFFASRHQN* DFFL* SDFL* DHL* DLL*
+FLOW_SETTINGS = PLATFORM_DIR='$(PLATFORM_DIR)' TECH_LEF='$(TECH_LEF)' \
+  CELL_LEFS='$(CELL_LEFS)' SLOW_LIBS='$(SLOW_LIBS)' FAST_LIBS='$(FAST_LIBS)' \
+  PLACE_DONT_USE='$(PLACE_DONT_USE)' TAP_CELL='TAPCELL_ASAP7_75t_L' SLVT_MAX_PCT=35
+
+BANK_FLOORPLAN ?= UTILIZATION=0.53 ASPECT=1.5 MACRO_HALO=2.0
+BANK_PLACE ?= PLACE_DENSITY=0.62
+TOP_FLOORPLAN ?= UTILIZATION=0.53 CHANNEL=12.0 SRAM_CHANNEL=20.0 MACRO_HALO=2.0 ASPECT_MAX=1.2
+TOP_PLACE ?= PLACE_DENSITY=0.62
+
+BANK_COMMON = LEVEL=$(BANK) LEVEL_DIR=$(BANK_DIR) FLOW_HOME=$(FLOW_HOME) SDC_FILE=flow/sdc/$(BANK).sdc \
+  RTL_FILES='$(BANK_RTL)' SYNTH_BLACKBOXES='' MACRO_LIBS='$(SRAM_LIBS)' MACRO_LEFS='$(SRAM_LEFS)' \
+  SLOW_MACRO_LIBS='$(SRAM_LIBS)' FAST_MACRO_LIBS='$(SRAM_LIBS)' SCAN_CHAINS=4
+BANK_ENV = $(BANK_COMMON) $(FLOW_SETTINGS) $(SYNTH_SETTINGS) $(BANK_FLOORPLAN) $(BANK_PLACE)
+
+# The top's layout reads the LEF and the slow and fast views. Sign-off also reads a typical one.
+BANK_VIEWS := $(BANK_DIR)/$(BANK).lef $(BANK_DIR)/$(BANK)_slow.lib $(BANK_DIR)/$(BANK)_fast.lib
+VIEW_SETTINGS = TYPICAL_LIBS='$(TYPICAL_LIBS)' TYPICAL_MACRO_LIBS='$(SRAM_LIBS)'
+TOP_COMMON = LEVEL=$(TOP) LEVEL_DIR=$(TOP_DIR) FLOW_HOME=$(FLOW_HOME) SDC_FILE=flow/sdc/$(TOP).sdc \
+  RTL_FILES='$(TOP_RTL)' SYNTH_BLACKBOXES='$(BANK)' MACRO_LIBS='$(SRAM_LIBS)' \
+  MACRO_LEFS='$(SRAM_LEFS) $(BANK_DIR)/$(BANK).lef' \
+  SLOW_MACRO_LIBS='$(SRAM_LIBS) $(BANK_DIR)/$(BANK)_slow.lib' \
+  FAST_MACRO_LIBS='$(SRAM_LIBS) $(BANK_DIR)/$(BANK)_fast.lib' SCAN_CHAINS=8
+TOP_ENV = $(TOP_COMMON) $(FLOW_SETTINGS) $(SYNTH_SETTINGS) $(TOP_FLOORPLAN) $(TOP_PLACE)
+
+# CONTENT STAMPS
+# A stage reruns when the content of its inputs or its settings change, never on a date alone: the
+# stamp is rewritten only when its text differs.
+define stamp
+	$(file >$@.settings,$(2))
+	@{ sha256sum $(1); cat $@.settings; } > $@.next
+	@if cmp -s $@.next $@; then rm -f $@.next; else mv -f $@.next $@; echo "$@: inputs changed"; fi
+endef
+
+# STAGE RUNNER
+# $(1) environment, $(2) stage, $(3) command. The command line, log and run time stay in logs/.
+define run
+	@echo "$(1) THREADS=$(THREADS) $(3)" > $(@D)/logs/$(2).cmd
+	@echo "[$(notdir $(@D)) $(2)] $(3)"
+	@env $(1) THREADS=$(THREADS) /usr/bin/time -f '%e s elapsed, %M KB peak' -o $(@D)/logs/$(2).time $(3) \
+	  > $(@D)/logs/$(2).log 2>&1 || { tail -40 $(@D)/logs/$(2).log; exit 1; }
+	@echo "[$(notdir $(@D)) $(2)] $$(cat $(@D)/logs/$(2).time)"
+endef
+
+OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS)
+
+# A constraint whose object matched nothing is only a warning to the timer; the flow fails on it.
+define unmatched
+	@if grep -E '\[WARNING STA-[0-9]+\] .*(not found|no valid objects)' $(1); then \
+	  echo "$(1): a constraint matched nothing"; exit 1; fi
+endef
+LAYOUT_THREADS := THREADS=$(THREADS)
+SCRIPTS := flow/scripts
+
+# BANK
+$(BANK_DIR)/synth.stamp: $(BANK_RTL) $(SLOW_LIBS) FORCE | $(BANK_DIR)/logs
+	$(call stamp,$(BANK_RTL) $(SCRIPTS)/synth.tcl,$(BANK_COMMON) $(SYNTH_SETTINGS))
+$(BANK_DIR)/synth.v: $(BANK_DIR)/synth.stamp
+	$(call run,$(BANK_ENV),synth,$(YOSYS) -c $(SCRIPTS)/synth.tcl)
+	@mv $@.next $@
+
+$(BANK_DIR)/floorplan.stamp: $(BANK_DIR)/synth.v $(SLOW_LIBS) FORCE | $(BANK_DIR)/logs
+	$(call stamp,$< flow/sdc/$(BANK).sdc $(SCRIPTS)/load.tcl $(SCRIPTS)/floorplan.tcl $(SCRIPTS)/pins.tcl,$(BANK_COMMON) $(FLOW_SETTINGS) $(BANK_FLOORPLAN) $(LAYOUT_THREADS))
+$(BANK_DIR)/floorplan.odb: $(BANK_DIR)/floorplan.stamp
+	$(call run,$(BANK_ENV),floorplan,$(OPENROAD_RUN) $(SCRIPTS)/floorplan.tcl)
+
+$(BANK_DIR)/pdn.stamp: $(BANK_DIR)/floorplan.odb FORCE | $(BANK_DIR)/logs
+	$(call stamp,$< $(SCRIPTS)/load.tcl $(SCRIPTS)/pdn.tcl,$(BANK_COMMON) $(FLOW_SETTINGS) $(LAYOUT_THREADS))
+$(BANK_DIR)/pdn.odb: $(BANK_DIR)/pdn.stamp
+	$(call run,$(BANK_ENV),pdn,$(OPENROAD_RUN) $(SCRIPTS)/pdn.tcl)
+
+$(BANK_DIR)/global_place.stamp: $(BANK_DIR)/pdn.odb FORCE | $(BANK_DIR)/logs
+	$(call stamp,$< flow/sdc/$(BANK).sdc $(SCRIPTS)/load.tcl $(SCRIPTS)/global_place.tcl $(SCRIPTS)/pins.tcl $(SCRIPTS)/scan_stitch.tcl,$(BANK_COMMON) $(FLOW_SETTINGS) $(BANK_PLACE) $(LAYOUT_THREADS))
+$(BANK_DIR)/global_place.odb: $(BANK_DIR)/global_place.stamp
+	$(call run,$(BANK_ENV),global_place,$(OPENROAD_RUN) $(SCRIPTS)/global_place.tcl)
+	$(call unmatched,$(BANK_DIR)/logs/global_place.log)
+
+$(BANK_DIR)/place.stamp: $(BANK_DIR)/global_place.odb FORCE | $(BANK_DIR)/logs
+	$(call stamp,$< flow/sdc/$(BANK).sdc $(SCRIPTS)/load.tcl $(SCRIPTS)/place.tcl,$(BANK_COMMON) $(FLOW_SETTINGS) $(BANK_PLACE) $(LAYOUT_THREADS))
+$(BANK_DIR)/place.odb: $(BANK_DIR)/place.stamp
+	$(call run,$(BANK_ENV),place,$(OPENROAD_RUN) $(SCRIPTS)/place.tcl)
+$(BANK_DIR)/place.png: $(BANK_DIR)/place.odb $(SCRIPTS)/image.tcl
+	$(call run,$(BANK_ENV) QT_QPA_PLATFORM=offscreen,image,$(OPENROAD) -no_init -no_splash -exit $(SCRIPTS)/image.tcl)
+
+# Each corner's view is written in a session of its own: with several corners loaded, the fast view
+# gets the slow clock-to-output.
+$(BANK_DIR)/abstract.stamp: $(BANK_DIR)/place.odb $(FAST_LIBS) $(TYPICAL_LIBS) FORCE | $(BANK_DIR)/logs
+	$(call stamp,$< flow/sdc/$(BANK).sdc $(SCRIPTS)/load.tcl $(SCRIPTS)/abstract.tcl,$(BANK_COMMON) $(FLOW_SETTINGS) $(VIEW_SETTINGS) $(LAYOUT_THREADS))
+$(BANK_DIR)/$(BANK).lef: $(BANK_DIR)/abstract.stamp
+	$(call run,$(BANK_ENV) $(VIEW_SETTINGS) CORNER=slow,abstract_slow,$(OPENROAD_RUN) $(SCRIPTS)/abstract.tcl)
+	$(call run,$(BANK_ENV) $(VIEW_SETTINGS) CORNER=typical,abstract_typical,$(OPENROAD_RUN) $(SCRIPTS)/abstract.tcl)
+	$(call run,$(BANK_ENV) $(VIEW_SETTINGS) CORNER=fast,abstract_fast,$(OPENROAD_RUN) $(SCRIPTS)/abstract.tcl)
+$(BANK_DIR)/$(BANK)_slow.lib $(BANK_DIR)/$(BANK)_typical.lib $(BANK_DIR)/$(BANK)_fast.lib: $(BANK_DIR)/$(BANK).lef
+
+# TOP
+$(TOP_DIR)/synth.stamp: $(TOP_RTL) $(SLOW_LIBS) FORCE | $(TOP_DIR)/logs
+	$(call stamp,$(TOP_RTL) $(SCRIPTS)/synth.tcl,$(TOP_COMMON) $(SYNTH_SETTINGS))
+$(TOP_DIR)/synth.v: $(TOP_DIR)/synth.stamp
+	$(call run,$(TOP_ENV),synth,$(YOSYS) -c $(SCRIPTS)/synth.tcl)
+	@mv $@.next $@
+
+$(TOP_DIR)/floorplan.stamp: $(TOP_DIR)/synth.v $(BANK_VIEWS) $(SLOW_LIBS) FORCE | $(TOP_DIR)/logs
+	$(call stamp,$< $(BANK_VIEWS) flow/sdc/$(TOP).sdc $(SCRIPTS)/load.tcl $(SCRIPTS)/floorplan.tcl $(SCRIPTS)/pins.tcl,$(TOP_COMMON) $(FLOW_SETTINGS) $(TOP_FLOORPLAN) $(LAYOUT_THREADS))
+$(TOP_DIR)/floorplan.odb: $(TOP_DIR)/floorplan.stamp
+	$(call run,$(TOP_ENV),floorplan,$(OPENROAD_RUN) $(SCRIPTS)/floorplan.tcl)
+
+$(TOP_DIR)/pdn.stamp: $(TOP_DIR)/floorplan.odb FORCE | $(TOP_DIR)/logs
+	$(call stamp,$< $(SCRIPTS)/load.tcl $(SCRIPTS)/pdn.tcl,$(TOP_COMMON) $(FLOW_SETTINGS) $(LAYOUT_THREADS))
+$(TOP_DIR)/pdn.odb: $(TOP_DIR)/pdn.stamp
+	$(call run,$(TOP_ENV),pdn,$(OPENROAD_RUN) $(SCRIPTS)/pdn.tcl)
+
+$(TOP_DIR)/global_place.stamp: $(TOP_DIR)/pdn.odb FORCE | $(TOP_DIR)/logs
+	$(call stamp,$< flow/sdc/$(TOP).sdc $(SCRIPTS)/load.tcl $(SCRIPTS)/global_place.tcl $(SCRIPTS)/pins.tcl $(SCRIPTS)/scan_stitch.tcl,$(TOP_COMMON) $(FLOW_SETTINGS) $(TOP_PLACE) $(LAYOUT_THREADS))
+$(TOP_DIR)/global_place.odb: $(TOP_DIR)/global_place.stamp
+	$(call run,$(TOP_ENV),global_place,$(OPENROAD_RUN) $(SCRIPTS)/global_place.tcl)
+	$(call unmatched,$(TOP_DIR)/logs/global_place.log)
+
+$(TOP_DIR)/place.stamp: $(TOP_DIR)/global_place.odb FORCE | $(TOP_DIR)/logs
+	$(call stamp,$< flow/sdc/$(TOP).sdc $(SCRIPTS)/load.tcl $(SCRIPTS)/place.tcl,$(TOP_COMMON) $(FLOW_SETTINGS) $(TOP_PLACE) $(LAYOUT_THREADS))
+$(TOP_DIR)/place.odb: $(TOP_DIR)/place.stamp
+	$(call run,$(TOP_ENV),place,$(OPENROAD_RUN) $(SCRIPTS)/place.tcl)
+$(TOP_DIR)/place.png: $(TOP_DIR)/place.odb $(SCRIPTS)/image.tcl
+	$(call run,$(TOP_ENV) QT_QPA_PLATFORM=offscreen,image,$(OPENROAD) -no_init -no_splash -exit $(SCRIPTS)/image.tcl)
+
+# TARGETS
+bank-synth: $(BANK_DIR)/synth.v
+bank-floorplan: $(BANK_DIR)/floorplan.odb
+bank-pdn: $(BANK_DIR)/pdn.odb
+bank-global-place: $(BANK_DIR)/global_place.odb
+bank-place: $(BANK_DIR)/place.odb $(BANK_DIR)/place.png
+bank-abstract: $(BANK_VIEWS) $(BANK_DIR)/$(BANK)_typical.lib
+bank: bank-place bank-abstract
+top-synth: $(TOP_DIR)/synth.v
+top-floorplan: $(TOP_DIR)/floorplan.odb
+top-pdn: $(TOP_DIR)/pdn.odb
+top-global-place: $(TOP_DIR)/global_place.odb
+top-place: $(TOP_DIR)/place.odb $(TOP_DIR)/place.png
+top: top-place
+
+flow-clean:
+	rm -rf $(BANK_DIR) $(TOP_DIR)
+
+FORCE:
+
+.PHONY: FORCE bank-synth bank-floorplan bank-pdn bank-global-place bank-place bank-abstract bank top-global-place \
+  top-synth top-floorplan top-pdn top-place top flow-clean

@@ -1,0 +1,269 @@
+# Scan chains by location. Each chain holds one clock domain, runs as a serpentine through its
+# stripe of the layout, and starts and ends at the edge that holds the test pins. At the top, the
+# first chains thread the hardened blocks' own chains.
+set chain_count $::env(SCAN_CHAINS)
+set test_edge [dict get {tlb_bank north sibuyan_tlb south} $level]
+
+proc driver_of {net} {
+    if {$net eq "NULL"} {
+        return {}
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+            return [list port $bterm]
+        }
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [list pin $iterm]
+        }
+    }
+    return {}
+}
+
+# The port, or the pin of a non-buffering cell, that a pin is driven from through buffers, inverters
+# and clock gates.
+proc source_of {iterm} {
+    while {1} {
+        set driver [driver_of [$iterm getNet]]
+        if {$driver eq {}} {
+            return none
+        }
+        lassign $driver kind term
+        if {$kind eq "port"} {
+            return [$term getName]
+        }
+        set inst [$term getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            set iterm [$inst findITerm CLK]
+        } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+            foreach candidate [$inst getITerms] {
+                if {[$candidate isInputSignal]} {
+                    set iterm $candidate
+                }
+            }
+        } else {
+            return "[$inst getName]/[[$term getMTerm] getName]"
+        }
+    }
+}
+
+proc center_of {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc net_of {iterm name} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [ord::get_db_block] $name]
+        $iterm connect $net
+    }
+    return $net
+}
+
+proc attach {iterm net} {
+    set old [$iterm getNet]
+    if {$old ne "NULL"} {
+        $iterm disconnect
+        remove_if_unloaded $old
+    }
+    $iterm connect $net
+}
+
+# A tie cell or net that the RTL left on a scan pin goes once nothing reads it.
+proc remove_if_unloaded {net} {
+    set loads 0
+    set ties {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            if {[string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+                lappend ties [$iterm getInst]
+            }
+        } else {
+            incr loads
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT"} {
+            incr loads
+        }
+    }
+    if {$loads == 0} {
+        foreach tie $ties {
+            odb::dbInst_destroy $tie
+        }
+        if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+            odb::dbNet_destroy $net
+        }
+    }
+}
+
+# SCAN FLOPS BY DOMAIN
+set domains [dict create]
+set scan_flops {}
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+        lappend scan_flops $inst
+        dict lappend domains [source_of [$inst findITerm CLK]] $inst
+    }
+}
+dict for {domain members} $domains {
+    puts "scan domain $domain: [llength $members] flops"
+    if {[string first / $domain] >= 0 || $domain eq "none"} {
+        error "scan flops clocked from $domain, not from a clock port"
+    }
+}
+
+# A flop that samples a port or another domain's flop directly may be a synchronizer's first
+# stage, so no chain ends on it.
+proc may_end_chain {flop domain} {
+    set origin [source_of [$flop findITerm D]]
+    if {[string first / $origin] < 0} {
+        return 0
+    }
+    set inst [[ord::get_db_block] findInst [lindex [split $origin /] 0]]
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+        return [expr {[source_of [$inst findITerm CLK]] eq $domain}]
+    }
+    return 1
+}
+
+# HARDENED BLOCKS
+set blocks {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [$inst findITerm {scan_in[0]}] ne "NULL"} {
+        lappend blocks $inst
+    }
+}
+set blocks [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $blocks]
+
+# CHAIN PLAN
+# Chain j threads chain j of every block in turn, in the blocks' name order. The chains left over
+# are shared among the domains by flop count, at least one each, in the order of the domains' names
+# (clk before pclk).
+set chains {}
+set block_chains 0
+if {[llength $blocks] > 0} {
+    while {[[lindex $blocks 0] findITerm "scan_in\[$block_chains\]"] ne "NULL"} {
+        incr block_chains
+    }
+}
+for {set index 0} {$index < $block_chains} {incr index} {
+    set elements {}
+    foreach inst $blocks {
+        lappend elements [list [$inst findITerm "scan_in\[$index\]"] [$inst findITerm "scan_out\[$index\]"]]
+    }
+    lappend chains [list blocks $elements]
+}
+set free_chains [expr {$chain_count - $block_chains}]
+if {$free_chains < [dict size $domains]} {
+    error "$free_chains free chains for [dict size $domains] clock domains"
+}
+set shares [dict create]
+dict for {domain members} $domains {
+    dict set shares $domain 1
+}
+for {set given [dict size $domains]} {$given < $free_chains} {incr given} {
+    set longest {}
+    dict for {domain members} $domains {
+        set load [expr {double([llength $members]) / [dict get $shares $domain]}]
+        if {$longest eq {} || $load > $best} {
+            set longest $domain
+            set best $load
+        }
+    }
+    dict incr shares $longest
+}
+
+# STRIPES AND SERPENTINES
+# A domain's flops are cut into stripes of equal count along x. Each stripe is walked in an even
+# number of columns, away from the test edge and back, so both chain ends lie at that edge.
+set column_width [expr {round(12.0 * $dbu)}]
+foreach domain [lsort [dict keys $domains]] {
+    set members [dict get $domains $domain]
+    set ordered [lsort -command {apply {{a b} {
+        expr {[lindex [center_of $a] 0] - [lindex [center_of $b] 0]}}}} $members]
+    set stripes [dict get $shares $domain]
+    set size [expr {int(ceil(double([llength $ordered]) / $stripes))}]
+    for {set stripe 0} {$stripe < $stripes} {incr stripe} {
+        set flops [lrange $ordered [expr {$stripe * $size}] [expr {($stripe + 1) * $size - 1}]]
+        if {[llength $flops] == 0} {
+            continue
+        }
+        set x_min [lindex [center_of [lindex $flops 0]] 0]
+        set x_max [lindex [center_of [lindex $flops end]] 0]
+        set columns [expr {2 * max(1, int(round(double($x_max - $x_min) / $column_width / 2)))}]
+        set pitch [expr {max(1.0, double($x_max - $x_min + 1) / $columns)}]
+        set by_column [dict create]
+        for {set column 0} {$column < $columns} {incr column} {
+            dict set by_column $column {}
+        }
+        foreach flop $flops {
+            set column [expr {min($columns - 1, int(([lindex [center_of $flop] 0] - $x_min) / $pitch))}]
+            dict lappend by_column $column $flop
+        }
+        set walk {}
+        dict for {column members} $by_column {
+            set outward [expr {($column % 2 == 0) == ($test_edge eq "south")}]
+            set sorted [lsort -command {apply {{a b} {
+                expr {[lindex [center_of $a] 1] - [lindex [center_of $b] 1]}}}} $members]
+            if {!$outward} {
+                set sorted [lreverse $sorted]
+            }
+            lappend walk {*}$sorted
+        }
+        for {set index [expr {[llength $walk] - 1}]} {$index >= 0} {incr index -1} {
+            if {[may_end_chain [lindex $walk $index] $domain]} {
+                break
+            }
+        }
+        if {$index < 0} {
+            error "no flop of $domain may end a chain"
+        }
+        set walk [concat [lreplace $walk $index $index] [list [lindex $walk $index]]]
+        set elements {}
+        foreach flop $walk {
+            lappend elements [list [$flop findITerm SI] [$flop findITerm QN]]
+        }
+        lappend chains [list $domain $elements]
+    }
+}
+if {[llength $chains] != $chain_count} {
+    error "[llength $chains] chains planned for $chain_count scan ports"
+}
+
+# STITCHING
+set report [open $level_dir/reports/scan_chains.rpt w]
+set index 0
+foreach chain $chains {
+    lassign $chain domain elements
+    set head [$block findBTerm "scan_in\[$index\]"]
+    set tail [$block findBTerm "scan_out\[$index\]"]
+    set net [$head getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "scan_in\[$index\]"]
+        $head connect $net
+    }
+    set link 0
+    foreach element $elements {
+        lassign $element input output
+        attach $input $net
+        set net [net_of $output "scan_link_${index}_$link"]
+        incr link
+    }
+    set old [$tail getNet]
+    if {$old ne "NULL"} {
+        $tail disconnect
+        remove_if_unloaded $old
+    }
+    $tail connect $net
+    set first [[[lindex $elements 0 0] getInst] getName]
+    set last [[[lindex $elements end 1] getInst] getName]
+    puts $report [format "chain %d  %-12s %6d elements  first %s  last %s" $index $domain \
+        [llength $elements] $first $last]
+    incr index
+}
+close $report
+puts "scan chains: $chain_count, stitched flops: [llength $scan_flops]"

@@ -1,0 +1,52 @@
+# Units are ps and fF. The mode comes from sign-off's SIGNOFF_MODE, and the flow times func.
+set mode func
+if {[info exists ::env(SIGNOFF_MODE)]} {
+    set mode $::env(SIGNOFF_MODE)
+}
+set period [dict get {func 952 shift 10000} $mode]
+set setup_uncertainty 30
+set inside_budget 100
+
+# CLOCK
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup $setup_uncertainty [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [get_clocks clk]
+}
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAMs have only a typical view, so their delays carry twice the margin.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
+
+# TEST CONTROLS
+# Functional operation holds both test controls low. Shift holds the scan enable and test mode high,
+# which also opens every clock gate.
+set test_value [dict get {func 0 shift 1} $mode]
+set_case_analysis $test_value [get_ports scan_en]
+set_case_analysis $test_value [get_ports test_mode]
+
+# PORT ENVIRONMENT
+# Views for the top are written without drivers, which the top supplies itself.
+if {![info exists ::sdc_no_drivers] || !$::sdc_no_drivers} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 5 [all_outputs]
+
+# PORT BUDGETS
+# Every port is registered at the boundary and keeps 100 ps inside the bank. The top takes the rest
+# of the period after uncertainty: 952 - 30 - 100 = 822 ps in func, 9870 ps in shift.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set outside_budget [expr {$period - $setup_uncertainty - $inside_budget}]
+set clocked_inputs [get_ports {rst_n bank_req_* bank_batch_* scan_in*}]
+set_input_delay {*}$outside -max $outside_budget $clocked_inputs
+set_input_delay {*}$outside -min 0 $clocked_inputs
+set_output_delay {*}$outside -max $outside_budget [all_outputs]
+set_output_delay {*}$outside -min 0 [all_outputs]

@@ -195,3 +195,70 @@ unshared clock path to the late derate, which leaves about 800 ps for data. We g
 every port right at its edge. The top side gets the rest, about 670 ps after the setup time of the capturing
 register. The bank's constraints state the 100 ps as input and output delays, and a flat timing run over
 both netlists checks the sum.
+
+Floorplan
+---------
+
+Bank
+~~~~
+
+The bank is a 3:2 rectangle at 53% starting utilization, SRAMs counted, with a whole, even number of
+0.27 um rows, so that the rails line up when the top mirrors it. At ``BATCH_DEPTH`` 4 the synthesized bank
+holds 3,220 um2 of cells and 7,174 um2 of SRAM (four 16.72 x 84.0 um ways and one 33.25 x 46.8 um
+page-walk cache), so the core needs 19,600 um2. With two rows of margin on every side the die is
+173.34 x 115.56 um (run r02).
+
+The five SRAMs stand in one row on the south edge. The ways face each other in pairs, mirrored MY and R0,
+so that every pin edge faces a logic channel; the page-walk cache, whose 521 pins fill over half the M4
+tracks of its 46.8 um edge, has the east channel to itself. The 72 um of core width that the SRAMs leave is
+split into three channels of 24 um. Above the 84 um ways a strip of about 30 um holds the batch
+registers, the valid bits and the port registers, and every bank pin is on the north edge, which faces the
+top's central channel. The clock pin sits at the middle of that edge.
+
+Top
+~~~
+
+The four banks form a 2 x 2 array with 12 um channels. The north pair is mirrored MX and the south pair is
+R0, so that all four pin edges and clock pins face the central horizontal channel. The top's logic and its
+three SRAMs sit in a strip along the north edge, as tall as its cells need at 53% and never lower than the
+84 um SRAM with its halo. The partition-table and process-table SRAMs stand at the west end of the strip,
+beside the core port on the west edge; the snoop pins are in the middle third of the north edge, and APB,
+test, ``pclk`` and ``presetn`` at the south mouth of the vertical channel. The outline must stay within an
+aspect of 1.2.
+
+Scan chains are stitched by location after global placement. The bank has four chains; the top has eight,
+of which chains 0 to 3 thread the four banks' chains, chains 4 to 6 hold the top's ``clk`` flip-flops and
+chain 7 its ``pclk`` flip-flops, so that no chain mixes clocks. No chain ends on a synchronizer's first
+stage.
+
+Power grid
+----------
+
+One supply pair, VDD and VSS. The bank has M1 and M2 rails, M5 straps (0.12 um at a 5.4 um pitch) and M6
+straps (0.288 um at 5.4 um), which are its supply pins. Over the SRAM row the M5 straps stay out of the 2 um
+on each side of every pin edge, where the router drops onto the M4 pins. The top adds M7 straps (0.544 um at
+10.8 um) that land on the banks' M6 pins, and an M8/M9 mesh of 1.6 um straps under the bumps, which
+alternate VDD and VSS at a 50 um pitch. M8 and M9 carry supply only.
+
+The static drop limit is 3% per rail at 1.25 times the peak workload's power, so 2.4% at the workload's own
+power, which is what sign-off runs. We give 0.6% to the bank and 1.8% to the top. The SRAM Liberty charges
+2.69 pJ of clock-pin energy per cycle, 2.83 mW at 952 ps, so 0.2 mW is added to each 256x128 and 64x256
+instance to count the requirement's 3.0 mW, and nothing to the 256x32, which already counts more than its
+1.0 mW. The grid is sized at the floorplan and not changed after it.
+
+Budgets
+-------
+
+=====================================  ===================================================================
+item                                   budget
+=====================================  ===================================================================
+setup at SS                            952 ps less 30 ps uncertainty and 5% derates (10% on the SRAMs,
+                                       whose clock-to-output of 218 ps comes from a typical view only)
+hold at FF                             8 ps uncertainty, 5% derates
+bank port                              100 ps inside the bank; 822 ps outside in func
+top ports                              340 ps core and sync, 520 ps snoop, 4.5 ns APB
+hit latency                            6 cycles, port to port
+sweep                                  512 cycles per batch with lookups at full rate
+SLVT                                   at most 35% of cells, per level and in total
+layers                                 bank M1 to M6; top signals M1 to M7, M8 and M9 supply only
+=====================================  ===================================================================

@@ -63,8 +63,25 @@ foreach inst $macros {
     }
 }
 
+# The grid itself is checked at its own stage. Cells are not on their rows until detailed placement,
+# so here every supply pin is held to its net by name.
 global_connect
-check_power_grid -net VDD
-check_power_grid -net VSS
+set unconnected 0
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        set type [[$iterm getMTerm] getSigType]
+        if {$type ni {POWER GROUND}} {
+            continue
+        }
+        set net [$iterm getNet]
+        set wanted [expr {$type eq "POWER" ? "VDD" : "VSS"}]
+        if {$net eq "NULL" || [$net getName] ne $wanted} {
+            incr unconnected
+        }
+    }
+}
+if {$unconnected > 0} {
+    error "$unconnected supply pins are not on their supply net"
+}
 
 write_db $level_dir/global_place.odb

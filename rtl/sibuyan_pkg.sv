@@ -2,7 +2,7 @@
 package sibuyan_pkg;
 
   // SIZES
-  localparam int BATCH_DEPTH = 8;            // 4 to 12 allowed
+  localparam int BATCH_DEPTH = 4;            // 4 to 12 allowed; set from the first cell count
   localparam int BATCH_INDEX_BITS = 4;
   localparam int QUEUE_DEPTH = 8;
   localparam int WALKS = 12;

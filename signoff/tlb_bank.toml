@@ -41,6 +41,11 @@ model = ["models/fakeram_256x128.sv"]
 name = "fakeram7_64x256"
 model = ["models/fakeram7_64x256.sv"]
 
+# The bank is tested where it stands, so the top's process-table tag SRAM is in the bench too.
+[[macro]]
+name = "fakeram7_256x32"
+model = ["models/fakeram7_256x32.sv"]
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

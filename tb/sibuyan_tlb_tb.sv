@@ -59,6 +59,37 @@ module sibuyan_tlb_tb;
   wire apb_pready;
   wire apb_pslverr;
 
+  // PIN DRIVERS
+  // Logic that reads a variable written only from a class method is not re-evaluated in Verilator, so the
+  // test sequences write these copies and module processes move them onto the pins. APB inputs follow 1 ps
+  // after each pclk edge, the resets at once through an event.
+  logic rst_n_drive = 1'b0;
+  logic presetn_drive = 1'b0;
+  logic apb_psel_drive = 1'b0;
+  logic apb_penable_drive = 1'b0;
+  logic apb_pwrite_drive = 1'b0;
+  logic [11:0] apb_paddr_drive = '0;
+  logic [31:0] apb_pwdata_drive = '0;
+  logic [3:0] apb_pstrb_drive = '0;
+  logic [2:0] apb_pprot_drive = '0;
+  event reset_drive_changed;
+
+  always @(reset_drive_changed) begin
+    rst_n = rst_n_drive;
+    presetn = presetn_drive;
+  end
+
+  always @(posedge pclk or negedge pclk) begin
+    #0.001;
+    apb_psel = apb_psel_drive;
+    apb_penable = apb_penable_drive;
+    apb_pwrite = apb_pwrite_drive;
+    apb_paddr = apb_paddr_drive;
+    apb_pwdata = apb_pwdata_drive;
+    apb_pstrb = apb_pstrb_drive;
+    apb_pprot = apb_pprot_drive;
+  end
+
   sibuyan_tlb dut (
     .clk(clk),
     .rst_n(rst_n),
@@ -112,6 +143,16 @@ module sibuyan_tlb_tb;
     model.failure(text);
   endfunction
 
+  always @(posedge clk)
+    if (rst_n !== rst_n_drive || presetn !== presetn_drive)
+      fail("a reset pin does not follow its drive copy");
+
+  always @(posedge pclk)
+    if ({apb_psel, apb_penable, apb_pwrite, apb_paddr, apb_pwdata, apb_pstrb, apb_pprot} !==
+        {apb_psel_drive, apb_penable_drive, apb_pwrite_drive, apb_paddr_drive, apb_pwdata_drive, apb_pstrb_drive,
+         apb_pprot_drive})
+      fail("an APB pin does not follow its drive copy");
+
   // CORE PORT DRIVER
   request_t core_queue[$];
   int core_queue_number[$];
@@ -157,7 +198,7 @@ module sibuyan_tlb_tb;
         core_current = core_queue.pop_front();
         core_current_number = core_queue_number.pop_front();
         core_active = 1;
-      end else if ((background_lookups || random_core) && next_request(request)) begin
+      end else if ((background_lookups || random_core || focus_lookups.size() > 0) && next_request(request)) begin
         core_current = request;
         core_current_number = request_count;
         request_count++;
@@ -200,8 +241,8 @@ module sibuyan_tlb_tb;
 
   // NEST RESET WINDOW
   // With the pin sampled low first at edge A and high first at edge B, the logic is cleared at edges A+3 to
-  // B+2. The readies must be low at edges A+2 to B+2 and high at B+3. Transfers at A and A+1 and outputs up
-  // to A+3 belong to the abandoned traffic.
+  // B+2. The readies follow the same stage, so they must be low at exactly those edges and high at B+3.
+  // Transfers at A to A+2 and outputs up to A+3 belong to the abandoned traffic.
   int reset_fall = 1;                 // power-on reset counts as sampled at the first edge
   int reset_rise = -1;
   bit reset_sampled = 1'b0;
@@ -245,10 +286,12 @@ module sibuyan_tlb_tb;
     snoop_transfer = snp_valid && snp_ready;
 
     if (in_reset_window(cycle)) begin
-      if (cycle >= reset_fall + 2 && (core_req_ready !== 1'b0 || snp_ready !== 1'b0))
+      if (cycle >= reset_fall + 3 && (core_req_ready !== 1'b0 || snp_ready !== 1'b0))
         fail($sformatf("ready high while the nest logic is in reset (core %b, snoop %b)", core_req_ready, snp_ready));
       if (cycle > reset_fall + 3 && (core_rsp_valid !== 1'b0 || sync_ack !== 1'b0))
         fail("response or sync_ack while the nest logic is in reset");
+      if (core_transfer && core_current.op == OP_WALK_START && core_current.walk < WALKS)
+        walkers[core_current.walk].active = 0;
       if (core_transfer)
         core_active = 0;
       if (snoop_transfer)
@@ -655,9 +698,25 @@ module sibuyan_tlb_tb;
     return request;
   endfunction
 
+  // Focus lookups go to whichever target's set is nearest to the running sweep's next read.
+  request_t focus_lookups[$];
+  int focus_sets[$];
+  int focus_of[int];
+
   // Called at the falling edge when the core port is idle.
   function automatic bit next_request(output request_t request);
     int choice;
+    if (focus_lookups.size() > 0) begin
+      int nearest = 0;
+      int position = internal_slots.size();
+      foreach (focus_sets[i])
+        if ((focus_sets[i] > position ? focus_sets[i] - position : position - focus_sets[i]) <
+            (focus_sets[nearest] > position ? focus_sets[nearest] - position : position - focus_sets[nearest]))
+          nearest = i;
+      request = focus_lookups[nearest];
+      focus_of[request_count] = nearest;
+      return 1;
+    end
     if (background_lookups) begin
       request = lookup_pool.size() > 0 ? random_lookup() : lookup_request(random_page(), lpids[0], pids[0]);
       return 1;
@@ -821,16 +880,16 @@ module sibuyan_tlb_tb;
       int waited = 0;
       if (!immediate)
         @(negedge pclk);
-      apb_psel = 1;
-      apb_penable = 0;
-      apb_pwrite = write;
-      apb_paddr = address;
-      apb_pwdata = data;
-      apb_pstrb = write ? strobe : 4'h0;
-      apb_pprot = 3'($urandom);
+      apb_psel_drive = 1;
+      apb_penable_drive = 0;
+      apb_pwrite_drive = write;
+      apb_paddr_drive = address;
+      apb_pwdata_drive = data;
+      apb_pstrb_drive = write ? strobe : 4'h0;
+      apb_pprot_drive = 3'($urandom);
       first_edge = cycle;
       @(negedge pclk);
-      apb_penable = 1;
+      apb_penable_drive = 1;
       forever begin
         @(posedge pclk);
         if (apb_pready === 1'b1)
@@ -845,8 +904,8 @@ module sibuyan_tlb_tb;
       error = apb_pslverr;
       last_edge = cycle;
       @(negedge pclk);
-      apb_psel = 0;
-      apb_penable = 0;
+      apb_psel_drive = 0;
+      apb_penable_drive = 0;
     endtask
 
     function automatic int acks_before(int at_edge);
@@ -1062,24 +1121,29 @@ module sibuyan_tlb_tb;
     endtask
 
     // RESETS
+    function automatic void drive_resets(logic nest, logic apb);
+      rst_n_drive = nest;
+      presetn_drive = apb;
+      -> reset_drive_changed;
+    endfunction
+
     task automatic nest_reset(real fall_after_edge_ns, int hold_cycles, real rise_after_edge_ns);
       @(posedge clk);
       #(fall_after_edge_ns);
-      rst_n = 0;
+      drive_resets(0, presetn_drive);
       repeat (hold_cycles) @(posedge clk);
       #(rise_after_edge_ns);
-      rst_n = 1;
+      drive_resets(1, presetn_drive);
       repeat (4) @(posedge clk);
     endtask
 
     task automatic power_on();
-      rst_n = 0;
-      presetn = 0;
+      drive_resets(0, 0);
       repeat (60) @(posedge clk);
       #(period_ns * 0.3);
-      rst_n = 1;
+      drive_resets(1, presetn_drive);
       @(negedge pclk);
-      presetn = 1;
+      drive_resets(rst_n_drive, 1);
       repeat (8) @(posedge clk);
       repeat (4) @(posedge pclk);
     endtask
@@ -1171,6 +1235,225 @@ module sibuyan_tlb_tb;
       expect_lookup(pwc_lookup_request(64'h0000_0000_0040_1000, 12'h003, 20'h00009, 2'd1, 1'b0), 1'b1,
                     "page-walk cache hit");
       expect_lookup(lookup_request(64'h0000_0000_0040_2000, 12'h003, 20'h00009), 1'b0, "neighbouring page");
+
+      post(all_message(RIC_ALL));
+      sync_wait();
+      test_capacity();
+      test_replacement();
+    endtask
+
+    // CAPACITY
+    // Every way of every cache is filled, and everything is looked up again after each kind of batch. The lower
+    // ways of all sets are filled first, so that a fill that also sets another set's valid bit misplaces a
+    // later fill there. Every set keeps an entry that no batch names (processes 8 and 9) in a way that the
+    // batches clear in other sets.
+    request_t capacity_probes[$];
+
+    function automatic logic [11:0] capacity_lpid(int process);
+      return 12'(((process + 1) << 6) | (process * 9 % 64));
+    endfunction
+
+    function automatic logic [19:0] capacity_pid(int process);
+      return 20'(32'h30000 | (process << 12) | (process * 23 + 5));
+    endfunction
+
+    function automatic int capacity_process(int set, int way, int ways);
+      if (way == (ways - set % ways) % ways)
+        return 8 + set / ways % 2;
+      return (set / ways + way) % 8;
+    endfunction
+
+    function automatic logic [63:0] capacity_ea(int bank, int set, int way);
+      logic [31:0] patterns[4] = '{32'h0, 32'hffff_ffff, 32'haaaa_aaaa, 32'h5555_5555};
+      logic [51:0] ea = 52'(patterns[way]) << tag_low(bank);
+      ea[51:48] = 4'(bank + 1);
+      ea[page_low(bank) +: 8] = 8'(set);
+      return {12'h0, ea};
+    endfunction
+
+    function automatic logic [63:0] capacity_table_ea(int level, int row, int way);
+      int shift = level_shift(2'(level));
+      logic [55:0] address = (way == 0 ? 56'h0 : ~56'h0) << (shift + 6);
+      address[shift +: 6] = 6'(row);
+      if (level < 3)
+        address[55:52] = 4'h0;
+      return {8'h0, address};
+    endfunction
+
+    function automatic logic [11:0] capacity_table_lpid(int set, int way);
+      logic [5:0] tag = 6'(17 + set % 13);
+      for (int process = 0; process < 10; process++)
+        if (process * 9 % 64 == set)
+          tag = 6'(process + 1);
+      return {way == 0 ? tag : tag + 6'd32, 6'(set)};
+    endfunction
+
+    // The fill and a lookup of it in the next free slot
+    task automatic fill_and_probe(request_t fill, request_t probe);
+      void'(send(fill));
+      void'(send(probe));
+      capacity_probes.push_back(probe);
+    endtask
+
+    task automatic probe_capacity();
+      foreach (capacity_probes[i])
+        void'(send(capacity_probes[i]));
+      drain();
+    endtask
+
+    task automatic capacity_batch(logic [127:0] messages[$]);
+      post(process_message(RIC_TLB, 12'h7ff, 20'h0));
+      snoop_drain();
+      cycles(20);
+      foreach (messages[i])
+        post(messages[i]);
+      sync_wait();
+      probe_capacity();
+    endtask
+
+    function automatic request_t capacity_prc(int index, output request_t probe);
+      logic [11:0] lpid = capacity_lpid(index % 10);
+      logic [19:0] pid = {12'(index * 7 + 1), 8'(index)};
+      for (int process = 0; process < 10; process++)
+        if (capacity_pid(process) % 256 == index) begin
+          lpid = capacity_lpid(process);
+          pid = capacity_pid(process);
+        end
+      probe = prc_lookup_request(lpid, pid);
+      return prc_fill_request(10, lpid, pid);
+    endfunction
+
+    task automatic test_capacity();
+      logic [127:0] messages[$];
+      request_t probe;
+      note("every way of every cache filled and looked up");
+      for (int process = 0; process < 10; process++)
+        start_walk(process, 64'(process) << 30, capacity_lpid(process), capacity_pid(process));
+      start_walk(10, 64'h0, 12'h001, 20'h00001);
+
+      for (int half = 0; half < 2; half++) begin
+        for (int bank = 0; bank < BANKS; bank++)
+          for (int set = 0; set < SETS; set++)
+            for (int way = 2 * half; way < 2 * half + 2; way++) begin
+              int process = capacity_process(set, way, WAYS);
+              logic [63:0] ea = capacity_ea(bank, set, way);
+              fill_and_probe(tlb_fill_request(process, ea, capacity_lpid(process), capacity_pid(process), 2'(bank),
+                                              2'(bank)),
+                             lookup_request(noisy(ea[51:0] | 52'($urandom_range(0, (1 << page_low(bank)) - 1))),
+                                            capacity_lpid(process), capacity_pid(process)));
+            end
+        for (int level = 0; level < BANKS; level++)
+          for (int row = 0; row < PWC_SETS; row++) begin
+            int process = capacity_process(row + level, half, PWC_WAYS);
+            logic host = level == 3;
+            logic [63:0] ea = capacity_table_ea(level, row, half);
+            fill_and_probe(pwc_fill_request(process, ea, capacity_lpid(process), capacity_pid(process), 2'(level),
+                                            host),
+                           pwc_lookup_request(ea, capacity_lpid(process), host ? 20'($urandom) : capacity_pid(process),
+                                              2'(level), host));
+          end
+        for (int set = 0; set < PRT_SETS; set++)
+          fill_and_probe(prt_fill_request(10, capacity_table_lpid(set, half)),
+                         prt_lookup_request(capacity_table_lpid(set, half)));
+      end
+      for (int index = 0; index < PRC_ENTRIES; index++)
+        fill_and_probe(capacity_prc(index, probe), probe);
+      drain();
+      for (int walk = 0; walk <= 10; walk++)
+        retire_walk(walk);
+
+      note("page-walk cache batch of eight processes");
+      for (int process = 0; process < 8; process++)
+        messages.push_back(process_message(RIC_PWC, capacity_lpid(process), capacity_pid(process)));
+      capacity_batch(messages);
+
+      note("TLB batch of eight processes");
+      messages.delete();
+      for (int process = 0; process < 8; process++)
+        messages.push_back(process_message(RIC_TLB, capacity_lpid(process), capacity_pid(process)));
+      capacity_batch(messages);
+
+      note("batch of every cache for four processes and four partitions, in turn");
+      messages.delete();
+      for (int process = 0; process < 8; process++)
+        messages.push_back(process % 2 == 0 ? process_message(RIC_ALL, capacity_lpid(process), capacity_pid(process))
+                                            : partition_message(RIC_ALL, capacity_lpid(process)));
+      capacity_batch(messages);
+
+      // The way lost in each set follows the parity of the set number, so sets one bit apart lose different ways.
+      note("partition-table batches that clear one way of every set");
+      for (int set = 0; set < PRT_SETS; set++)
+        post(partition_message(RIC_ALL, capacity_table_lpid(set, $countones(set) % 2)));
+      sync_wait();
+      probe_capacity();
+
+      note("all-scope invalidation of every cache, then the process-table cache filled downwards");
+      post(all_message(RIC_ALL));
+      sync_wait();
+      probe_capacity();
+      start_walk(10, 64'h0, 12'h001, 20'h00001);
+      for (int index = PRC_ENTRIES - 1; index >= 0; index--)
+        fill_and_probe(capacity_prc(index, probe), probe);
+      retire_walk(10);
+      drain();
+    endtask
+
+    // REPLACEMENT FROM RESET
+    // The TLB counters and the page-walk cache bits start at 0, and no earlier fill of this run found a full
+    // set, so the ways that the replacement fills evict are known exactly. The last fills of each set are
+    // spaced by other requests, so that a counter or bit that moves without a fill is seen.
+    function automatic logic [63:0] replacement_ea(int bank, int k);
+      return (64'(k + 1) << tag_low(bank)) | (64'h5a << page_low(bank));
+    endfunction
+
+    function automatic logic [63:0] replacement_table_ea(int level, int k);
+      int shift = level_shift(2'(level));
+      return (64'(k + 1) << (shift + 6)) | (64'h15 << shift);
+    endfunction
+
+    task automatic test_replacement();
+      int first;
+      int second;
+      note("replacement in a full set of every bank and a full row of every page-walk cache level");
+      start_walk(0, 64'h0, 12'h0c3, 20'h00077);
+      for (int bank = 0; bank < BANKS; bank++) begin
+        for (int k = 0; k < 6; k++)
+          void'(send(tlb_fill_request(0, replacement_ea(bank, k), 12'h0c3, 20'h00077, 2'(bank), 2'(bank))));
+        drain();
+        for (int k = 0; k < 6; k++)
+          expect_lookup(lookup_request(replacement_ea(bank, k), 12'h0c3, 20'h00077), k >= 2,
+                        $sformatf("fill %0d of six into one set of bank %0d", k, bank));
+        first = send(tlb_fill_request(0, replacement_ea(bank, 6), 12'h0c3, 20'h00077, 2'(bank), 2'(bank)));
+        void'(send(prc_lookup_request(12'h0c3, 20'h00077)));
+        second = send(tlb_fill_request(0, replacement_ea(bank, 7), 12'h0c3, 20'h00077, 2'(bank), 2'(bank)));
+        drain();
+        if (accepted_edge[second] - accepted_edge[first] != 2)
+          fail($sformatf("spaced TLB fills issued %0d cycles apart, expected 2",
+                         accepted_edge[second] - accepted_edge[first]));
+        for (int k = 0; k < 8; k++)
+          expect_lookup(lookup_request(replacement_ea(bank, k), 12'h0c3, 20'h00077), k >= 4,
+                        $sformatf("fill %0d of eight into one set of bank %0d", k, bank));
+      end
+      for (int level = 0; level < BANKS; level++) begin
+        logic host = level == 3;
+        for (int k = 0; k < 4; k++)
+          void'(send(pwc_fill_request(0, replacement_table_ea(level, k), 12'h0c3, 20'h00077, 2'(level), host)));
+        drain();
+        for (int k = 0; k < 4; k++)
+          expect_lookup(pwc_lookup_request(replacement_table_ea(level, k), 12'h0c3, 20'h00077, 2'(level), host), k >= 2,
+                        $sformatf("fill %0d of four into one page-walk cache row of level %0d", k, level));
+        first = send(pwc_fill_request(0, replacement_table_ea(level, 4), 12'h0c3, 20'h00077, 2'(level), host));
+        void'(send(prc_lookup_request(12'h0c3, 20'h00077)));
+        second = send(pwc_fill_request(0, replacement_table_ea(level, 5), 12'h0c3, 20'h00077, 2'(level), host));
+        drain();
+        if (accepted_edge[second] - accepted_edge[first] != 3)
+          fail($sformatf("spaced page-walk cache fills issued %0d cycles apart, expected 3",
+                         accepted_edge[second] - accepted_edge[first]));
+        for (int k = 0; k < 6; k++)
+          expect_lookup(pwc_lookup_request(replacement_table_ea(level, k), 12'h0c3, 20'h00077, 2'(level), host), k >= 4,
+                        $sformatf("fill %0d of six into one page-walk cache row of level %0d", k, level));
+      end
+      retire_walk(0);
     endtask
 
     // THROUGHPUT
@@ -1359,12 +1642,49 @@ module sibuyan_tlb_tb;
       number = send(tlb_fill_request(5, 64'h0000_0000_0080_0000, 12'h003, 20'h00009, SIZE_4K, SIZE_4K));
       expect_result(number, 1'b0, 1'b1, "fill of a walk started before the nest reset");
 
+      note("ID reads with the nest reset falling at every point of the access");
+      for (int offset = 0; offset < 48; offset += 3)
+        if (offset < 15 || offset > 30) apb_read_across_nest_reset(real'(offset));
+
+      note("nest reset pulses of one to three cycles in mid traffic");
+      random_core = 1;
+      random_snoop = 1;
+      for (int hold = 1; hold <= 3; hold++) begin
+        cycles(150);
+        nest_reset(0.3 * period_ns, hold, 0.3 * period_ns);
+      end
+      cycles(100);
+      quiesce();
+
       note("access in the first cycle after release, with the release just before and just after an edge");
       nest_first_cycle(period_ns - 0.005);
       nest_first_cycle(0.005);
       random_core = 1;
       random_snoop = 1;
       cycles(300);
+    endtask
+
+    // The read waits out the reset wherever it falls, and ID has the same value before and after it.
+    task automatic apb_read_across_nest_reset(real fall_after_setup_ns);
+      logic [31:0] data;
+      logic error;
+      int first_edge;
+      int last_edge;
+      fork
+        apb_transfer(0, REG_ID, 0, 0, data, error, first_edge, last_edge);
+        begin
+          @(negedge pclk);
+          #(fall_after_setup_ns);
+          drive_resets(0, presetn_drive);
+          repeat (30) @(posedge clk);
+          #(period_ns * 0.5);
+          drive_resets(1, presetn_drive);
+        end
+      join
+      if (data !== ID_VALUE || error !== 1'b0)
+        fail($sformatf("ID read %h pslverr %b with the nest reset falling %0.1f ns into the access", data, error,
+                       fall_after_setup_ns));
+      cycles(8);
     endtask
 
     // Offers a lookup, a walk start and a sync across the release and checks that the first cycle takes them.
@@ -1400,30 +1720,34 @@ module sibuyan_tlb_tb;
     endtask
 
     // APB RESET
-    task automatic apb_reset_pulse(bit during_access, bit write);
+    // With in_setup the reset falls with the setup phase, so it reaches the slave while the request is on its
+    // way to the nest domain; otherwise it falls in the access phase.
+    task automatic apb_reset_pulse(bit during_access, bit write, bit in_setup = 0);
       logic [31:0] data;
       logic error;
       int first_edge;
       int last_edge;
       if (during_access) begin
         @(negedge pclk);
-        apb_psel = 1;
-        apb_penable = 0;
-        apb_pwrite = write;
-        apb_paddr = write ? REG_CONTROL : REG_SYNC_COUNT;
-        apb_pwdata = 32'h1;
-        apb_pstrb = write ? 4'hf : 4'h0;
+        apb_psel_drive = 1;
+        apb_penable_drive = 0;
+        apb_pwrite_drive = write;
+        apb_paddr_drive = write ? REG_CONTROL : REG_SYNC_COUNT;
+        apb_pwdata_drive = 32'h1;
+        apb_pstrb_drive = write ? 4'hf : 4'h0;
+        if (in_setup)
+          drive_resets(rst_n_drive, 0);
         @(negedge pclk);
-        apb_penable = 1;
+        apb_penable_drive = 1;
         #(2.3);
       end else
         @(negedge pclk);
-      presetn = 0;
+      drive_resets(rst_n_drive, 0);
       @(negedge pclk);
-      apb_psel = 0;
-      apb_penable = 0;
+      apb_psel_drive = 0;
+      apb_penable_drive = 0;
       repeat (12) @(negedge pclk);
-      presetn = 1;
+      drive_resets(rst_n_drive, 1);
       apb_transfer(0, REG_CONTROL, 0, 0, data, error, first_edge, last_edge, 1'b1);
       check_read(REG_CONTROL, data, error, first_edge, last_edge);
       if (data !== 32'h1)
@@ -1456,6 +1780,10 @@ module sibuyan_tlb_tb;
       apb_reset_pulse(1'b1, 1'b0);
       cycles(50);
       apb_reset_pulse(1'b1, 1'b1);
+      cycles(50);
+      apb_reset_pulse(1'b1, 1'b0, 1'b1);
+      cycles(50);
+      apb_reset_pulse(1'b1, 1'b1, 1'b1);
       cycles(100);
       quiesce();
 
@@ -1606,6 +1934,28 @@ module sibuyan_tlb_tb;
       wait_response(number);
       if (!response_seen[number].multi)
         fail("both page-walk cache ways matching not reported as a multiple hit");
+      for (int b = 1; b < BANKS; b++) begin
+        logic [63:0] ea = 64'h0000_0a00_0000_0000 | (64'(b) << 44);
+        void'(send(tlb_fill_request(1, ea, 12'h005, 20'h00123, 2'(b), 2'(b))));
+        void'(send(tlb_fill_request(1, ea, 12'h005, 20'h00123, 2'(b), 2'(b))));
+        number = send(lookup_request(ea, 12'h005, 20'h00123));
+        wait_response(number);
+        if (!response_seen[number].multi)
+          fail($sformatf("duplicate entries in bank %0d not reported as a multiple hit", b));
+      end
+      for (int level = 0; level < BANKS; level++) begin
+        logic host = level == 3;
+        logic [63:0] ea = host ? 64'h00ab_0000_0123_4000 : 64'h0000_0000_0070_0000;
+        if (level == 2)
+          continue;
+        void'(send(pwc_fill_request(1, ea, 12'h005, 20'h00123, 2'(level), host)));
+        void'(send(pwc_fill_request(1, ea, 12'h005, 20'h00123, 2'(level), host)));
+        number = send(pwc_lookup_request(ea, 12'h005, 20'h00123, 2'(level), host));
+        wait_response(number);
+        if (!response_seen[number].multi)
+          fail($sformatf("both ways of a level %0d page-walk cache row matching not reported as a multiple hit",
+                         level));
+      end
       retire_walk(1);
       drain();
       apb_expect(REG_ERROR_STATUS, 32'h6);
@@ -1712,6 +2062,97 @@ module sibuyan_tlb_tb;
         expect_lookup(lookup_request(64'h5a0c_0000_1234_5000, 12'h043, 20'h00123), b < 3,
                       "EA bits 51:50 after invalidating banks up to this one");
       end
+
+      note("EA invalidations with opposite address and identifier patterns through every queue slot");
+      begin
+        request_t lookups_done[$];
+        logic [127:0] messages[$];
+        start_walk(0, 64'h0, 12'h043, 20'h00123);
+        start_walk(1, 64'h0, 12'hbbc, 20'hffedc);
+        for (int k = 0; k < 32; k++) begin
+          int pattern = (k / 8 + k) % 4;
+          logic [51:0] ea = pattern[0] ? 52'hf_ffff_fff0_0000 : 52'h0_0000_0010_0000;
+          logic [11:0] lpid = pattern[1] ? 12'hbbc : 12'h043;
+          logic [19:0] pid = pattern[1] ? 20'hffedc : 20'h00123;
+          ea[19:12] = 8'(k);
+          void'(send(tlb_fill_request(pattern / 2, noisy(ea), lpid, pid, SIZE_4K, SIZE_4K)));
+          lookups_done.push_back(lookup_request(noisy(ea), lpid, pid));
+          messages.push_back(ea_message(RIC_TLB, 1'b1, SIZE_4K, lpid, pid, ea));
+        end
+        retire_walk(0);
+        retire_walk(1);
+        drain();
+        foreach (lookups_done[k])
+          expect_lookup(lookups_done[k], 1'b1, "entry before its EA invalidation");
+        foreach (messages[k])
+          post(messages[k]);
+        sync_wait();
+        foreach (lookups_done[k])
+          expect_lookup(lookups_done[k], 1'b0, "entry after its EA invalidation");
+      end
+
+      note("lookups of one entry per bank in every free slot around the sweep read of its set");
+      begin
+        int sets[BANKS] = '{8'h25, 8'h62, 8'hb5, 8'hda};
+        int first;
+        int last;
+        int near_read = 0;
+        request_t targets[$];
+        start_walk(0, 64'h0, 12'h0c3, 20'h0beef);
+        for (int b = 0; b < BANKS; b++) begin
+          logic [63:0] ea = (64'h5 << tag_low(b)) | (64'(sets[b]) << page_low(b));
+          void'(send(tlb_fill_request(0, ea, 12'h0c3, 20'h0beef, 2'(b), 2'(b))));
+          targets.push_back(lookup_request(ea, 12'h0c3, 20'h0beef));
+        end
+        retire_walk(0);
+        drain();
+        cycles(10);
+        internal_slots.delete();
+        focus_of.delete();
+        first = request_count;
+        foreach (targets[b]) begin
+          focus_sets.push_back(sets[b]);
+          focus_lookups.push_back(targets[b]);
+        end
+        post(process_message(RIC_TLB, 12'h0c3, 20'h0beef));
+        sync_wait();
+        last = request_count;
+        focus_lookups.delete();
+        focus_sets.delete();
+        drain();
+        if (internal_slots.size() != SETS)
+          fail($sformatf("%0d sweep reads for one batch, expected %0d", internal_slots.size(), SETS));
+        else
+          for (int n = first; n < last; n++)
+            if (focus_of.exists(n) && response_seen.exists(n)) begin
+              int read_edge = internal_slots[sets[focus_of[n]]];
+              if (accepted_edge[n] > read_edge - 8 && accepted_edge[n] < read_edge + 8)
+                near_read++;
+              if (response_seen[n].hit !== (accepted_edge[n] < read_edge))
+                fail($sformatf("lookup of the bank %0d entry at edge %0d answered hit %b, its set read at edge %0d",
+                               focus_of[n], accepted_edge[n], response_seen[n].hit, read_edge));
+            end
+        if (near_read < 4 * BANKS)
+          fail($sformatf("only %0d lookups fell near the sweep read of their set", near_read));
+      end
+
+      note("a masked batch entry only for page sizes above a splintered bank");
+      post(all_message(RIC_TLB));
+      sync_wait();
+      start_walk(0, 64'h0, 12'h005, 20'h00abc);
+      void'(send(tlb_fill_request(0, 64'h0000_0000_c020_0000, 12'h005, 20'h00abc, SIZE_2M, SIZE_1G)));
+      drain();
+      cycles(12);
+      apb_expect(REG_SPLINTER, 32'h4);
+      splinter_batches(4'b0100);
+      void'(send(tlb_fill_request(0, 64'h0000_0000_c030_1000, 12'h005, 20'h00abc, SIZE_4K, SIZE_64K)));
+      retire_walk(0);
+      drain();
+      cycles(12);
+      apb_expect(REG_SPLINTER, 32'h5);
+      splinter_batches(4'b0101);
+      post(all_message(RIC_TLB));
+      sync_wait();
 
       note("fills around an all-scope invalidation in adjacent slots");
       start_walk(4, 64'h0000_0000_0010_0000, 12'h003, 20'h00009);
@@ -1871,6 +2312,21 @@ module sibuyan_tlb_tb;
       expect_lookup(prt_lookup_request(12'h043), 1'b0, "partition table 043 after its invalidation");
       expect_lookup(prc_lookup_request(12'h003, 20'h10009), 1'b1, "process table after invalidating 043");
 
+      note("partition-table replacement: two fills of new LPIDs into a full set evict both old ways");
+      start_walk(9, 64'h0, 12'h003, 20'h00009);
+      void'(send(prt_fill_request(9, 12'h043)));
+      drain();
+      expect_lookup(prt_lookup_request(12'h003), 1'b1, "partition table 003 in a full set");
+      expect_lookup(prt_lookup_request(12'h043), 1'b1, "partition table 043 in a full set");
+      void'(send(prt_fill_request(9, 12'h083)));
+      void'(send(prt_fill_request(9, 12'h0c3)));
+      retire_walk(9);
+      drain();
+      expect_lookup(prt_lookup_request(12'h083), 1'b1, "first replacement fill");
+      expect_lookup(prt_lookup_request(12'h0c3), 1'b1, "second replacement fill");
+      expect_lookup(prt_lookup_request(12'h003), 1'b0, "partition table 003 after two replacements");
+      expect_lookup(prt_lookup_request(12'h043), 1'b0, "partition table 043 after two replacements");
+
       note("full staging batch: one batch alone, then BATCH_DEPTH + 2 entries");
       for (int p = 0; p < BATCH_DEPTH + 3; p++)
         populate(p % WALKS, lpids[p % 5], 20'h02000 + 20'(p), p + 1, 1);
@@ -1895,6 +2351,27 @@ module sibuyan_tlb_tb;
         fail($sformatf("%0d sweep reads for a single, a full and a partial batch, expected %0d", internal_slots.size(),
                        3 * SETS));
       probe_all(0);
+    endtask
+
+    // One EA invalidation of each page size, counted in internal slots with a lookup offered in every cycle.
+    // The first wait comes before the loop, because a write to a module variable that is followed only by a
+    // loop that waits and then by a second write is dropped by Verilator.
+    task automatic splinter_batches(logic [3:0] flags);
+      background_lookups = 1;
+      cycles(4);
+      for (int size = 0; size < BANKS; size++) begin
+        logic [3:0] smaller = 4'((1 << size) - 1);
+        int expected = 1 + ((flags & smaller) != 0 ? SETS : 0);
+        internal_slots.delete();
+        post(ea_message(RIC_TLB, 1'b1, 2'(size), 12'h005, 20'h00abc, 52'h0_0000_c020_0000));
+        sync_wait();
+        cycles(8);
+        if (internal_slots.size() != expected)
+          fail($sformatf("%0d internal slots for an EA invalidation of size %0d with splinter flags %b, expected %0d",
+                         internal_slots.size(), size, flags, expected));
+      end
+      background_lookups = 0;
+      drain();
     endtask
 
     // WALKS
@@ -2010,6 +2487,36 @@ module sibuyan_tlb_tb;
       if (model.count_acks != acks + 1)
         fail("sync not acknowledged after the walk of the invalidated partition retired");
 
+      note("walk starts against EA invalidations held in the queue behind a waiting sync");
+      begin
+        logic [51:0] page_ea = 52'h0_0007_5b6d_e000;
+        start_walk(11, 64'h0000_0000_0330_0000, 12'h0c3, 20'h00321);
+        post(ea_message(RIC_TLB, 1'b1, SIZE_4K, 12'h0c3, 20'h00321, 52'h0_0000_0330_0000));
+        post(SYNC_MESSAGE);
+        post(SYNC_MESSAGE);
+        for (int size = 0; size < BANKS; size++)
+          post(ea_message(RIC_TLB, 1'b1, 2'(size), 12'h043 + 12'(size), 20'h00456, page_ea));
+        snoop_drain();
+        cycles(20);
+        for (int size = 0; size < BANKS; size++) begin
+          logic [63:0] inner_ea = {12'h0, page_ea ^ 52'((64'h1 << page_shift(2'(size))) - 64'h3f1)};
+          logic [63:0] outer_ea = {12'h0, page_ea ^ (52'h1 << page_shift(2'(size)))};
+          start_walk(2 * size, inner_ea, 12'h043 + 12'(size), 20'h00456);
+          start_walk(2 * size + 1, outer_ea, 12'h043 + 12'(size), 20'h00456);
+          number = send(tlb_fill_request(2 * size, inner_ea, 12'h043 + 12'(size), 20'h00456, SIZE_4K, SIZE_4K));
+          expect_result(number, 1'b0, 1'b1, $sformatf("fill of a walk started inside a queued invalidation of size %0d",
+                                                      size));
+          number = send(tlb_fill_request(2 * size + 1, outer_ea, 12'h043 + 12'(size), 20'h00456, SIZE_4K, SIZE_4K));
+          expect_result(number, 1'b0, 1'b0, $sformatf("fill of a walk started outside a queued invalidation of size %0d",
+                                                      size));
+        end
+        for (int walk = 0; walk < 2 * BANKS; walk++)
+          retire_walk(walk);
+        retire_walk(11);
+        while (model.syncs_acked < model.syncs_arrived)
+          @(posedge clk);
+      end
+
       note("restart clears the mark, a retired walk fills nothing, twelve walks at once");
       start_walk(3, 64'h0000_0000_0000_1000, 12'h003, 20'h00009);
       number = send(tlb_fill_request(3, 64'h0000_0000_0000_1000, 12'h003, 20'h00009, SIZE_4K, SIZE_4K));
@@ -2107,7 +2614,7 @@ module sibuyan_tlb_tb;
     void'($urandom(seed));
     case (test_name)
       "workload": limit_cycles = 9000;
-      "latency": limit_cycles = 2000;
+      "latency": limit_cycles = 60000;
       "throughput": limit_cycles = 9000;
       "errors": limit_cycles = 30000;
       "races": limit_cycles = 20000;

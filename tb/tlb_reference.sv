@@ -241,7 +241,8 @@ package tlb_reference;
     walk_record walks[WALKS];
 
     presence_t splinter[BANKS];
-    int splinter_edge[BANKS];
+    int splinter_edge[BANKS];        // since when the flag has held its state
+    int splinter_last_set[BANKS];    // latest fill that may have set it
 
     presence_t lookup_enable;
     presence_t fill_enable;
@@ -305,6 +306,7 @@ package tlb_reference;
       foreach (splinter[b]) begin
         splinter[b] = ABSENT;
         splinter_edge[b] = -NEVER;
+        splinter_last_set[b] = -NEVER;
       end
       lookup_enable = PRESENT;
       fill_enable = PRESENT;
@@ -441,15 +443,20 @@ package tlb_reference;
     endfunction
 
     // WALK COVERAGE
+    // A guest EA invalidation that names the page-walk cache may have changed a directory entry, which covers
+    // far more than its page, so it covers every walk of the process.
     function bit may_cover(invalidation inv, logic [11:0] lpid, logic [19:0] pid, logic [63:0] ea);
-      int shift;
       if (inv.all_scope)
         return 1;
       if (inv.scope == IS_PARTITION || (inv.scope == IS_EA && !inv.prs))
         return lpid == inv.lpid;
-      if (inv.scope == IS_PROCESS)
+      if (inv.scope == IS_PROCESS || inv.ric != RIC_TLB)
         return lpid == inv.lpid && pid == inv.pid;
-      shift = page_shift(inv.size);
+      return in_page(inv, lpid, pid, ea);
+    endfunction
+
+    function bit in_page(invalidation inv, logic [11:0] lpid, logic [19:0] pid, logic [63:0] ea);
+      int shift = page_shift(inv.size);
       return lpid == inv.lpid && pid == inv.pid && (ea[51:0] >> shift) == (inv.ea >> shift);
     endfunction
 
@@ -605,7 +612,7 @@ package tlb_reference;
       if (inv.all_scope && inv.caches[0])
         foreach (splinter[b])
           if (splinter[b] != ABSENT) begin
-            splinter[b] = splinter_edge[b] > inv.arrival_edge + 1 ? UNCERTAIN : ABSENT;
+            splinter[b] = splinter_last_set[b] > inv.arrival_edge + 1 ? UNCERTAIN : ABSENT;
             splinter_edge[b] = edge_now;
           end
     endfunction
@@ -721,13 +728,18 @@ package tlb_reference;
       end
     endfunction
 
-    // A fill that found no free way evicted an entry that the model cannot name.
+    // A fill that found no free way evicted an entry that the model cannot name, which may also be one that an
+    // earlier such fill already moved to the shadow list.
     function void unsettle(cache_entry entry, cache_entry ways[]);
       foreach (ways[w])
         if (ways[w] != null && ways[w] != entry && ways[w].presence != ABSENT) begin
           ways[w].presence = UNCERTAIN;
           ways[w].way = -1;
         end
+      foreach (shadow[i])
+        if (shadow[i] != entry && shadow[i].kind == entry.kind && shadow[i].bank == entry.bank &&
+            shadow[i].set == entry.set && shadow[i].presence != ABSENT)
+          shadow[i].presence = UNCERTAIN;
     endfunction
 
     // CORE TRANSFER
@@ -972,17 +984,20 @@ package tlb_reference;
       entry.presence = (entry.race || entry.drop_pending) ? UNCERTAIN : PRESENT;
       outcome.written = entry;
       if (outcome.splinter_bank >= 0)
-        mark_splinter(outcome.splinter_bank, may_drop ? UNCERTAIN : PRESENT);
+        mark_splinter(outcome.splinter_bank, may_drop ? UNCERTAIN : PRESENT, outcome.issue_edge);
     endfunction
 
     // The flags are read when an invalidation leaves the queue head, so a flag set while it waits may still
-    // add the masked batch entry.
-    function void mark_splinter(int bank, presence_t state);
+    // add the masked batch entry. A flag that is already set is set again, which matters to an all-scope clear
+    // that is still pending.
+    function void mark_splinter(int bank, presence_t state, int fill_edge);
       foreach (pending[i])
         if (!pending[i].sync && pending[i].splinter[bank] != PRESENT) begin
           pending[i].splinter[bank] = UNCERTAIN;
           classify_batch(pending[i]);
         end
+      if (fill_edge > splinter_last_set[bank])
+        splinter_last_set[bank] = fill_edge;
       if (splinter[bank] == PRESENT)
         return;
       splinter[bank] = state;
@@ -1075,7 +1090,7 @@ package tlb_reference;
         end
       end
       if (outcome.splinter_bank >= 0 && !seen.dropped)
-        mark_splinter(outcome.splinter_bank, PRESENT);
+        mark_splinter(outcome.splinter_bank, PRESENT, outcome.issue_edge);
     endfunction
 
     function string walk_state(walk_record walk);
@@ -1146,7 +1161,7 @@ package tlb_reference;
             return lpid == inv.lpid;
           if (inv.scope == IS_PROCESS)
             return {lpid, pid} == {inv.lpid, inv.pid};
-          return guest_size == inv.size && may_cover(inv, lpid, pid, walk_ea);
+          return guest_size == inv.size && in_page(inv, lpid, pid, walk_ea);
         end
         KIND_PWC: begin
           if (!inv.caches[1])
@@ -1450,10 +1465,11 @@ package tlb_reference;
         end
     endfunction
 
+    // A pending all-scope clear of the TLB may already have cleared a set flag.
     function void splinter_expectation(int first, output logic [3:0] value, output logic [3:0] known);
       for (int b = 0; b < BANKS; b++) begin
         value[b] = splinter[b] == PRESENT;
-        known[b] = splinter[b] != UNCERTAIN && splinter_edge[b] < first - 8;
+        known[b] = splinter[b] != UNCERTAIN && splinter_edge[b] < first - 8 && !(value[b] && tlb_clear_pending());
       end
     endfunction
   endclass

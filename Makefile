@@ -1,6 +1,7 @@
 .DEFAULT_GOAL := help
 
 include flow/flow.mk
+include model/model.mk
 
 help:
 	@echo "Flow targets: bank-synth bank-floorplan bank-pdn bank-place bank-abstract"

@@ -260,7 +260,8 @@ all                                one issue slot that clears every valid bit of
 An EA invalidation with PRS 1 and RIC 2 whose masked TLB entry is needed takes two batch entries, one for the
 masked TLB match and one for the page-walk and table caches, because a bank compares its TLB and page-walk
 cache ways with one value and mask. The splinter flags are read when the invalidation leaves the queue
-head. A masked entry compares only the virtual page tag bits at or above page size AP, not the set index, and
+head. A splintering fill that wins its slot after the invalidation arrived belongs to a walk that the
+invalidation marks, so it is dropped, and reading the flags no later than that is enough. A masked entry compares only the virtual page tag bits at or above page size AP, not the set index, and
 a process-scoped entry compares bits 31:0, which in a host-level page-walk cache entry hold address bits:
 both only over-invalidate.
 
@@ -357,7 +358,8 @@ Each invalidation carries the number of the next sync message to arrive after it
 enters the queue, every live walk that it may cover is marked with that number, keeping the older number if
 the walk is already marked. When a walk starts, it is compared in the same way with every invalidation not
 yet applied (queued, staged, in either batch register set, or issued and not past edge 5), and marked with
-the oldest number among those that may cover it.
+the oldest number among those that may cover it. A walk that starts at the edge at which an invalidation
+arrives is compared with that invalidation too.
 
 A fill is dropped, and answered with ``core_rsp_dropped`` high, when at the cycle it wins the issue slot its
 walk is marked, or not live, or fills are disabled (``CONTROL``). A dropped fill writes nothing. The mark is
@@ -370,7 +372,8 @@ Sync messages are numbered from 0 in arrival order, modulo 16. Sync ``n`` is ack
 pulse of ``sync_ack`` once all of the following hold:
 
 - every invalidation that arrived before it has been applied;
-- every request issued up to and including the slot of the last clear above has been answered;
+- every request issued up to and including the slot of the last clear above has been answered, in an
+  earlier cycle than the acknowledge;
 - no live walk carries a mark of ``n`` or older.
 
 Acknowledges are given in order, and at most one per cycle. An invalidation that arrives after sync ``n``

@@ -43,11 +43,10 @@ ci:
 .PHONY: check-targets check-bank-targets check-targets-selftest ci
 
 # PICTURES FOR THE RECORD
-# Small layout pictures of both placed levels, committed under runs/ and remade by this target.
-pictures: $(BANK_DIR)/place.odb $(TOP_DIR)/place.odb
-	LEVEL_DIR=$(BANK_DIR) IMAGE_FILE=runs/tlb_bank_place.png IMAGE_RESOLUTION=0.4 QT_QPA_PLATFORM=offscreen \
-	  $(OPENROAD) -no_init -no_splash -exit flow/scripts/image.tcl
-	LEVEL_DIR=$(TOP_DIR) IMAGE_FILE=runs/sibuyan_tlb_place.png IMAGE_RESOLUTION=0.8 QT_QPA_PLATFORM=offscreen \
-	  $(OPENROAD) -no_init -no_splash -exit flow/scripts/image.tcl
+# The viewer draws no single cells at coarse resolutions, so each level is drawn at 0.2 um a pixel
+# and scaled down with ImageMagick (Debian package imagemagick) for the small copies in runs/.
+pictures: $(BANK_DIR)/place.png $(TOP_DIR)/place.png
+	convert $(BANK_DIR)/place.png -resize 560x -colors 64 runs/tlb_bank_place.png
+	convert $(TOP_DIR)/place.png -resize 560x -colors 64 runs/sibuyan_tlb_place.png
 
 .PHONY: pictures

@@ -2,14 +2,9 @@ read_db $::env(LEVEL_DIR)/place.odb
 
 # LAYOUT PICTURE
 # Cells, macros and pins at 0.2 um a pixel, the coarsest at which the viewer still draws single
-# cells, without the supply wires that would hide them. The small copies kept in runs/ are drawn
-# coarser.
+# cells, without the supply wires that would hide them.
 set resolution 0.2
 set image [file normalize $::env(LEVEL_DIR)/place.png]
-if {[info exists ::env(IMAGE_FILE)]} {
-    set resolution $::env(IMAGE_RESOLUTION)
-    set image [file normalize $::env(IMAGE_FILE)]
-}
 set view {
     gui::fit
     gui::set_display_controls "Nets/Power" visible false

@@ -115,8 +115,8 @@ Second review
    * - The port readies were driven from the first, possibly metastable, stage of the reset synchronizer,
        which also released one cycle before the logic left reset.
      - high
-     - Three stages; stage 1 drives only stage 2; the logic is reset from stage 3; the readies are low while
-       stage 2 or stage 3 holds the reset.
+     - Three stages, each feeding only the next; the logic and both readies follow stage 3, so the
+       readies are low at every edge at which the logic is reset and high from the first edge after.
      - ``test=nest_reset`` (access in the first cycle after release)
    * - An EA-scoped invalidation never cleared guest-level page-walk-cache entries, and one of the
        page-walk cache alone had no action.

@@ -32,13 +32,13 @@ over layers. No run has reached routing, so no DRC count exists yet.
    * - r01
      - sibuyan_tlb
      - placement
-     - 30.5
+     - 4.1
      - 0
-     - 38.0
-     - 58,113
+     - 37.1
+     - not recorded
      - not routed
-     - 30,158
-     - 382.48 x 347.76
+     - 36,253
+     - 385.72 x 349.92
    * - r02
      - tlb_bank
      - placement
@@ -49,3 +49,13 @@ over layers. No run has reached routing, so no DRC count exists yet.
      - not routed
      - 25,026
      - 173.34 x 115.56
+   * - r02
+     - sibuyan_tlb
+     - placement
+     - 28.5
+     - 0
+     - 24.3
+     - 48,246
+     - not routed
+     - 30,178
+     - 359.80 x 332.64

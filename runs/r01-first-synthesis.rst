@@ -11,17 +11,18 @@ Cell counts
 level          synthesized cells   placed cells     plan
 =============  ==================  ===============  ==================
 tlb_bank       34,050              38,179           26,000
-sibuyan_tlb    28,751              30,158           17,000
-all levels                         183,000          121,000
+sibuyan_tlb    34,695              36,253           17,000
+all levels                         189,000          121,000
 =============  ==================  ===============  ==================
 
-The bank's own synthesis log gives 36,259 cells for an earlier copy of the RTL; the table is the run that
-was placed. The top's count holds its own cells, the four bank instances and its three SRAMs.
+The bank's first synthesis gave 36,259 cells for an earlier copy of the RTL; the table gives the run that
+was placed. The synthesized counts include the SRAMs and, at the top, the four bank instances; the placed
+counts are standard cells alone, taps left out.
 
 What the run showed
 -------------------
 
-The bank placed at -3.3 ps WNS (TNS -31.6 ps) and the top at +30.5 ps. The bank's worst paths ran from the
+The bank placed at -3.3 ps WNS (TNS -31.6 ps) and the top at +4.1 ps. The bank's worst paths ran from the
 batch-set select to the valid bits::
 
     -13.9     24  s4_batch$_SDFF_PP0_/QN -> tlb_valid[182]$_SDFF_PP0_/D
@@ -31,8 +32,8 @@ back to the valid bits; 8 of the 24 stages are buffers. Comparing with r02, each
 3,300 placed cells in each bank, across both register sets and the compare of four TLB ways and two
 page-walk cache ways.
 
-The bank's global route overflowed by 4,652 over way 3 and the channel beside the page-walk cache; the top's
-by 58,113, most of it where only M7 crosses the banks and at the banks' pin edges.
+The bank's global route overflowed by 4,652 over way 3 and the channel beside the page-walk cache. The top's
+overflow was not recorded in this run.
 
 Decision
 --------

@@ -1362,18 +1362,18 @@ module sibuyan_tlb_tb;
       for (int walk = 0; walk <= 10; walk++)
         retire_walk(walk);
 
-      note("page-walk cache batch of eight processes");
+      note("page-walk cache invalidations of eight processes");
       for (int process = 0; process < 8; process++)
         messages.push_back(process_message(RIC_PWC, capacity_lpid(process), capacity_pid(process)));
       capacity_batch(messages);
 
-      note("TLB batch of eight processes");
+      note("TLB invalidations of eight processes");
       messages.delete();
       for (int process = 0; process < 8; process++)
         messages.push_back(process_message(RIC_TLB, capacity_lpid(process), capacity_pid(process)));
       capacity_batch(messages);
 
-      note("batch of every cache for four processes and four partitions, in turn");
+      note("invalidations of every cache for four processes and four partitions, in turn");
       messages.delete();
       for (int process = 0; process < 8; process++)
         messages.push_back(process % 2 == 0 ? process_message(RIC_ALL, capacity_lpid(process), capacity_pid(process))
@@ -2513,6 +2513,27 @@ module sibuyan_tlb_tb;
         for (int walk = 0; walk < 2 * BANKS; walk++)
           retire_walk(walk);
         retire_walk(11);
+        while (model.syncs_acked < model.syncs_arrived)
+          @(posedge clk);
+      end
+
+      note("a walk that starts at the edge at which a covering invalidation arrives");
+      begin
+        int start_number;
+        drain();
+        snoop_drain();
+        @(posedge clk);
+        start_number = send(start_request(6, 64'h0000_0000_0440_2000, 12'h005, 20'h00654));
+        post(ea_message(RIC_TLB, 1'b1, SIZE_4K, 12'h005, 20'h00654, 52'h0_0000_0440_2000));
+        wait_accepted(start_number);
+        snoop_drain();
+        if (accepted_edge[start_number] != snoop_arrivals[$])
+          fail($sformatf("walk start at edge %0d and invalidation at edge %0d did not meet", accepted_edge[start_number],
+                         snoop_arrivals[$]));
+        number = send(tlb_fill_request(6, 64'h0000_0000_0440_2000, 12'h005, 20'h00654, SIZE_4K, SIZE_4K));
+        expect_result(number, 1'b0, 1'b1, "fill of a walk started with the arrival of a covering invalidation");
+        post(SYNC_MESSAGE);
+        retire_walk(6);
         while (model.syncs_acked < model.syncs_arrived)
           @(posedge clk);
       end

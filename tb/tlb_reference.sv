@@ -787,9 +787,9 @@ package tlb_reference;
         if (!may_cover(pending[i], request.lpid, request.pid, request.ea))
           continue;
         if (pending[i].arrival_edge == at_edge) begin
-          // arrived at the same edge: the walk counts as having read the old table
+          // arrived at the same edge: the walk is compared with it and counts as having read the old table
           walk.version = pending[i].index < walk.version ? pending[i].index : walk.version;
-          walk.marks.push_back('{pending[i].sync_index, at_edge, 1'b0});
+          walk.marks.push_back('{pending[i].sync_index, at_edge, 1'b1});
         end else
           walk.marks.push_back('{pending[i].sync_index, at_edge, definitely_unapplied(pending[i], at_edge)});
       end

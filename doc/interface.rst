@@ -414,7 +414,8 @@ Resets
 ------
 
 Each reset is synchronized to its own clock in assertion and release by three flip-flops, of which only the
-last drives logic. Every flip-flop of the block has a synchronous reset.
+last drives logic. Every flip-flop of the block has a synchronous reset, except the register that carries an
+APB read's data across to the APB side.
 
 Nest reset (``rst_n``)
   Clears every valid bit, the queue, both batches, the walk tracker, the splinter flags, the pipeline and
@@ -424,7 +425,8 @@ Nest reset (``rst_n``)
   before the logic's first reset edge is abandoned by the reset. The nest reset is shared with the core's walker and the ring stop: walks and syncs in flight are
   abandoned on both sides, and no acknowledge is given for a sync that arrived before it. APB accesses wait
   with ``apb_pready`` low while the nest domain is in reset, and complete once it is released, on the
-  registers' reset values.
+  registers' reset values. A read that the nest domain answered before the reset reached it returns the
+  value it read then.
 
 APB reset (``presetn``)
   Resets only the APB slave and its half of the handshake. ``apb_pready`` is low while it is in reset.

@@ -160,10 +160,11 @@ Clocks and resets
 ``clk`` is 952 ps, the 1.05 GHz nest clock (a quarter of the DDR5-8400 I/O clock), delivered undivided.
 ``pclk`` is 10 ns and asynchronous to it. In scan shift both run at 10 ns.
 
-Every flip-flop has a synchronous reset, because the ASAP7 scan flip-flops (SDFH) have no asynchronous
-one. Each reset pin is therefore synchronized in assertion and release by ``reset_sync``. The nest reset
-also drives ``core_req_ready`` and ``snp_ready`` low through ``ready_n``, so no transfer is accepted while the
-logic behind the port is in reset. The bank takes the synchronized nest reset as an ordinary synchronous
+Every flip-flop but the APB read-response register has a synchronous reset, because the ASAP7 scan
+flip-flops (SDFH) have no asynchronous one. Each reset pin is therefore synchronized in assertion and
+release by ``reset_sync``. The response register keeps a read's value through a nest reset that begins while
+its acknowledge crosses to the APB side. The synchronized nest reset also holds ``core_req_ready`` and
+``snp_ready`` low, so no transfer is accepted while the logic behind the port is in reset. The bank takes the synchronized nest reset as an ordinary synchronous
 input.
 
 The only clock-domain crossings are the APB register handshake (a request and an acknowledge, each through a

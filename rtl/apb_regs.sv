@@ -275,12 +275,10 @@ module apb_regs
     end
   end
 
-  // A nest reset can clear this register while its acknowledge is still on the way to the
-  // APB side, so a read that meets a nest reset may return a mix of old and reset values.
+  // This register alone has no reset. Its acknowledge may still be on the way to the APB side when a
+  // nest reset begins, and a cleared copy would complete that read with zero.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      response_data <= '0;
-    end else if (access) begin
+    if (access) begin
       response_data <= read_value;
     end
   end

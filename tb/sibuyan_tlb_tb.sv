@@ -1644,7 +1644,7 @@ module sibuyan_tlb_tb;
 
       note("ID reads with the nest reset falling at every point of the access");
       for (int offset = 0; offset < 48; offset += 3)
-        if (offset < 15 || offset > 30) apb_read_across_nest_reset(real'(offset));
+        apb_read_across_nest_reset(real'(offset));
 
       note("nest reset pulses of one to three cycles in mid traffic");
       random_core = 1;

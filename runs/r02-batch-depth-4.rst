@@ -42,3 +42,7 @@ M7 is free for signals and runs in one direction, and about 4,800 in the central
 overflow of 52 sits near its pins. Routing has not been tried; the top's pin and logic placement must be
 reworked before it is. The floorplan and scan target check (``make check-targets``) passed on both placed
 levels: 31 checks at the bank and 30 at the top, with the floorplan databases. No clock tree exists yet, so hold, insertion delay and skew are not measured.
+
+After this run the APB read-response register lost its reset (a fault that the bench found), which removes
+32 reset multiplexers at the top. The top has not been placed again since, so its figures here are those of
+the RTL before that change.

@@ -33,6 +33,7 @@ item. Figures name the run in `runs/` that produced them.
 | clock insertion | at most 595 ps, skew within 100 ps | not measured (no clock tree yet) | |
 | static IR drop | 3% per rail at 1.25 x peak power | not measured | |
 | DRC, LVS | clean | not run (no routing yet) | |
+| bench and mutants | sign-off function checks | bench passes at both levels; mutants 26/30 and 19/20 at the top, 29/30 and 19/20 in the bank | `runs/function.rst` |
 
 ## Building and testing
 

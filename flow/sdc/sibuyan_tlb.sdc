@@ -81,19 +81,27 @@ for {set chain 0} {$chain < 8} {incr chain} {
 # Both resets are asynchronous at the pins and enter through three-flop synchronizers. A zero
 # delay from the own clock only gives each pin a start point. The bound keeps the raw pin's wire
 # short, and a hold check against an unrelated edge means nothing.
-set_input_delay 0 -clock clk [get_ports rst_n]
-set_input_delay 0 -clock pclk [get_ports presetn]
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {rst_n presetn}]
+#
+# In shift the test-mode bypass hands both pins straight to the flip-flops' reset inputs, in the
+# banks too, and presetn to the gate that drives apb_pready. They are then test data, not
+# asynchronous pins: the tester sets them half a period ahead of the capture edge, as it does the
+# scan inputs, and that window replaces the bound, which would have to cover the whole reset
+# network and the APB port's 4.5 ns output budget. The path from presetn to apb_pready is timed
+# against that window, like any other. Run r04's flat timing failed the bound by 19.6 ps from
+# rst_n to the bank reset pins and by 3.9 ns to apb_pready. No hold is checked from either pin in
+# shift: the tester changes them only at half the period, 5 ns after the edge that a hold check
+# would take, which the port window's zero minimum cannot say. This rests on the test protocol;
+# no proof or bench assertion stands behind it.
 set_false_path -hold -from [get_ports {rst_n presetn}]
-
 if {$mode eq "shift"} {
-    # In shift the reset bypass ties presetn straight to the gate that drives apb_pready, and the
-    # pin bound above would then have to cover the port's 4.5 ns output budget, which no bound
-    # within 952 ps can. The path is false in shift by construction, not by an assertion: while
-    # scan_en is high every flip-flop takes its scan input and the tester compares only scan_out,
-    # so nothing samples apb_pready. With test_mode low the path does not exist, and the pin keeps
-    # its bound to flip-flops.
-    set_false_path -setup -from [get_ports presetn] -to [get_ports apb_pready]
+    set_input_delay {*}$nest -max [expr {[get_property [get_clocks clk] period] / 2}] \
+        [get_ports rst_n]
+    set_input_delay {*}$apb -max [expr {[get_property [get_clocks pclk] period] / 2}] \
+        [get_ports presetn]
+} else {
+    set_input_delay 0 -clock clk [get_ports rst_n]
+    set_input_delay 0 -clock pclk [get_ports presetn]
+    set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {rst_n presetn}]
 }
 
 # CLOCK DOMAIN CROSSINGS

@@ -84,24 +84,23 @@ for {set chain 0} {$chain < 8} {incr chain} {
 #
 # In shift the test-mode bypass hands both pins straight to the flip-flops' reset inputs, in the
 # banks too, and presetn to the gate that drives apb_pready. They are then test data, not
-# asynchronous pins: the tester sets them half a period ahead of the capture edge, as it does the
-# scan inputs, and that window replaces the bound, which would have to cover the whole reset
-# network and the APB port's 4.5 ns output budget. The path from presetn to apb_pready is timed
-# against that window, like any other. Run r04's flat timing failed the bound by 19.6 ps from
-# rst_n to the bank reset pins and by 3.9 ns to apb_pready. No hold is checked from either pin in
-# shift: the tester changes them only at half the period, 5 ns after the edge that a hold check
-# would take, which the port window's zero minimum cannot say. This rests on the test protocol;
-# no proof or bench assertion stands behind it.
-set_false_path -hold -from [get_ports {rst_n presetn}]
+# asynchronous pins: the tester drives them in the window it gives the scan inputs, and that window
+# replaces the bound, which would have to cover the whole reset network and the APB port's 4.5 ns
+# output budget. Their paths, to apb_pready too, are timed for setup and hold like any other. Run
+# r04's flat timing failed the bound by 19.6 ps from rst_n to the bank reset pins and by 3.9 ns to
+# apb_pready.
 if {$mode eq "shift"} {
     set_input_delay {*}$nest -max [expr {[get_property [get_clocks clk] period] / 2}] \
         [get_ports rst_n]
+    set_input_delay {*}$nest -min 0 [get_ports rst_n]
     set_input_delay {*}$apb -max [expr {[get_property [get_clocks pclk] period] / 2}] \
         [get_ports presetn]
+    set_input_delay {*}$apb -min 0 [get_ports presetn]
 } else {
     set_input_delay 0 -clock clk [get_ports rst_n]
     set_input_delay 0 -clock pclk [get_ports presetn]
     set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {rst_n presetn}]
+    set_false_path -hold -from [get_ports {rst_n presetn}]
 }
 
 # CLOCK DOMAIN CROSSINGS

@@ -206,8 +206,11 @@ the same pin, and delay buffers at its root then bring its mean arrival to withi
 arrival at a bank pin plus the bank's insertion from its Liberty view. Left to itself, the tree builder
 put the bank pins on a macro tree with the top's 168 clock gates, reached them at 339 ps and clocked the
 top's flip-flops at up to 766 ps (run r04). The top's own flip-flops and its three
-SRAMs are balanced to the same total as the bank's registers. The SRAM clock pins hang on the register tree,
-not on a separate macro tree: the tree builder would otherwise clock them well ahead of the flip-flops. The
+SRAMs are balanced to the same total as the bank's registers. Each SRAM clock pin gets a leaf buffer of its
+own inside the register tree, at the depth of the flip-flops, not a separate macro tree: the tree builder
+would otherwise clock them well ahead of the flip-flops. The register tree's leaves are clustered as small
+as the bank's (at most 12 sinks within 30 um), since the default clusters left a ``pclk`` leaf driving 20
+flip-flops over 30 x 50 um, with 108 ps of clock slew at SS on the placed top of run r07. The
 trees are built of SLVT buffers, because LVT ones gave the bank 297 ps from its pin to the latest flip-flop,
 against 251 ps with SLVT (run r03).
 

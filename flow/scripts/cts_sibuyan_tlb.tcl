@@ -30,12 +30,18 @@ foreach inst [$block getInsts] {
 }
 
 # REGISTER TREE
+# Leaves are clustered small, as in the bank. With the default clusters a pclk leaf buffer drove 20
+# flip-flops over 30 x 50 um, with 108 ps of clock slew at SS on the placed top of run r07, and in
+# run r04 six bank-facing flip-flops had 67 ps at TT, against sign-off's 60 ps.
 set buffers $::env(CTS_BUFFERS)
 clock_tree_synthesis -buf_list $buffers -root_buf [lindex $buffers end] -sink_clustering_enable \
+    -sink_clustering_size 12 -sink_clustering_max_diameter 30 \
     -repair_clock_nets -apply_ndr none {*}$::env(CTS_OPTIONS)
 
-# Each SRAM joins the register-tree leaf whose driver is nearest its clock pin. Leaves behind a
-# clock gate do not qualify, because the SRAMs are not gated.
+# Each SRAM gets a buffer of the register tree's leaf size beside its clock pin, driven from the net
+# that feeds the leaf buffer nearest the pin. It is thus clocked one leaf buffer after that net,
+# like the flip-flops, and adds no load to a leaf. Leaves behind a clock gate do not qualify,
+# because the SRAMs are not gated.
 proc leaf_nets_of {root} {
     set leaves {}
     set queue [list $root]
@@ -79,8 +85,18 @@ foreach iterm $sram_pins {
             }
         }
     }
-    $iterm connect $best
-    puts [format "SRAM clock [[$iterm getInst] getName] on [$best getName], driver %.1f um away" \
+    set leaf [[$best getFirstOutput] getInst]
+    set name [[$iterm getInst] getName]
+    regsub -all {[^A-Za-z0-9_]+} $name _ name
+    set buffer [odb::dbInst_create $block [$leaf getMaster] clkbuf_sram_$name]
+    set net [odb::dbNet_create $block clknet_sram_$name]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    $buffer setLocation [expr {$x - [[$leaf getMaster] getWidth] / 2}] $y
+    $buffer setPlacementStatus PLACED
+    puts [format "SRAM clock [[$iterm getInst] getName] beside a copy of [$leaf getName], %.1f um away" \
         [expr {double($best_distance) / $dbu}]]
 }
 

@@ -100,6 +100,18 @@ foreach iterm $sram_pins {
         [expr {double($best_distance) / $dbu}]]
 }
 
+# LEAF NETS
+# The tree builder bounds a leaf region in sinks, not in size: pclk's 55 flip-flops over 22 x 157 um
+# got leaves 79 um tall, with 108 ps of clock slew at SS on r07's placed top. As in the bank, each
+# leaf buffer moves to the centre of its sinks, and a leaf spanning more than 40 um is split among
+# copies of its buffer.
+source flow/scripts/clock_leaves.tcl
+set split 0
+foreach root [list $clock_net [[$block findBTerm pclk] getNet]] {
+    incr split [split_leaves $root 40 clkbuf_split_[$root getName]]
+}
+puts "leaf nets split: $split"
+
 # BANK TRUNK
 # The clock pin sits at the west end of the central channel, and the four bank clock pins face the
 # channel in pairs, one pair at each bank column's middle. A driver near the port feeds the centre

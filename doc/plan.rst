@@ -210,7 +210,10 @@ SRAMs are balanced to the same total as the bank's registers. Each SRAM clock pi
 own inside the register tree, at the depth of the flip-flops, not a separate macro tree: the tree builder
 would otherwise clock them well ahead of the flip-flops. The register tree's leaves are clustered as small
 as the bank's (at most 12 sinks within 30 um), since the default clusters left a ``pclk`` leaf driving 20
-flip-flops over 30 x 50 um, with 108 ps of clock slew at SS on the placed top of run r07. The
+flip-flops over 30 x 50 um, with 108 ps of clock slew at SS on the placed top of run r07. As in the bank,
+each leaf buffer then moves to the centre of its flip-flops, a leaf spanning more than 40 um is split, and
+each clock gate stands beside the first buffer of its own subtree; the top's tree is sized with the bank's
+clock wire figures. The
 trees are built of SLVT buffers, because LVT ones gave the bank 297 ps from its pin to the latest flip-flop,
 against 251 ps with SLVT (run r03).
 

@@ -98,3 +98,57 @@ proc split_leaves {root span_um prefix} {
     }
     return $split
 }
+
+# Behind each clock gate the buffers above the leaves move level by level from the bottom, each to
+# the centre of the buffers that it drives, and the gate then goes beside the first buffer behind
+# it, so that the ICGx1 drives only a short net.
+proc place_gate_subtrees {} {
+    foreach inst [$::block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set levels [list [list [[$inst getFirstOutput] getNet]]]
+        while {1} {
+            set next {}
+            foreach net [lindex $levels end] {
+                foreach iterm [$net getITerms] {
+                    set load [$iterm getInst]
+                    if {[$iterm isInputSignal] && [string match BUF* [[$load getMaster] getName]]
+                            && [$load getFirstOutput] ne "NULL" && [[$load getFirstOutput] getNet] ne "NULL"} {
+                        lappend next [[$load getFirstOutput] getNet]
+                    }
+                }
+            }
+            if {![llength $next]} {
+                break
+            }
+            lappend levels $next
+        }
+        for {set level [expr {[llength $levels] - 1}]} {$level >= 1} {incr level -1} {
+            foreach net [lindex $levels $level] {
+                if {[llength [sinks_of $net]]} {
+                    continue
+                }
+                set xs {}
+                set ys {}
+                foreach iterm [$net getITerms] {
+                    if {[$iterm isInputSignal]} {
+                        lassign [$iterm getAvgXY] found x y
+                        lappend xs $x
+                        lappend ys $y
+                    }
+                }
+                if {[llength $xs]} {
+                    place_near [[$net getFirstOutput] getInst] \
+                        [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+                        [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+                }
+            }
+        }
+        set first [lindex [lindex $levels 1] 0]
+        if {$first ne ""} {
+            lassign [[[$first getFirstOutput] getInst] getLocation] x y
+            place_near $inst $x $y
+        }
+    }
+}

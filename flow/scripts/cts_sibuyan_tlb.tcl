@@ -3,7 +3,15 @@ source flow/scripts/load.tcl
 read_sdc $::env(SDC_FILE)
 source $platform/setRC.tcl
 set_dont_use [get_lib_cells $::env(PLACE_DONT_USE)]
-set_wire_rc -clock -layer M5
+# CLOCK WIRES
+# The tree is sized and timed with the clock wire figures that extraction gave the bank's routed
+# tree in run r04 (32 ohm and 0.21 fF per um of estimate), as the bank's is. With M5's figures the
+# run from the clock pin to the register root was estimated well and reached the root with 206 ps
+# of slew on r08's global route.
+proc clock_wire_rc {} {
+    set_wire_rc -clock -resistance 0.032 -capacitance 0.21
+}
+clock_wire_rc
 set reports $level_dir/reports
 
 proc um {value} {
@@ -112,6 +120,13 @@ foreach root [list $clock_net [[$block findBTerm pclk] getNet]] {
 }
 puts "leaf nets split: $split"
 
+# CLOCK GATES
+# Each gate's subtree root stood at the centre of its flip-flops, far from the gate: on r08's global
+# route the ICGx1 of the table caches' entry clock drove 18 fF, with 283 ps of slew and 138 ps of
+# delay, and the hold of the scan paths into its flip-flops fell to -103.6 ps. As in the bank, the
+# subtree's buffers go to the centre of their loads and each gate beside its first buffer.
+place_gate_subtrees
+
 # BANK TRUNK
 # The clock pin sits at the west end of the central channel, and the four bank clock pins face the
 # channel in pairs, one pair at each bank column's middle. A driver near the port feeds the centre
@@ -154,7 +169,7 @@ detailed_placement
 # TIMING WITH THE TREE
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
-set_wire_rc -clock -layer M5
+clock_wire_rc
 estimate_parasitics -placement
 
 # REGISTER TREE PADDING

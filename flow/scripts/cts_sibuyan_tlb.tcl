@@ -173,9 +173,13 @@ clock_wire_rc
 estimate_parasitics -placement
 
 # REGISTER TREE PADDING
-# The top's flops and SRAMs are clocked as late as the banks' own registers: the trunk's arrival at
-# a bank pin plus the bank's insertion from its Liberty view. Delay buffers go in at the root of the
-# register tree until its mean arrival is within 10 ps of that.
+# The top's flops are clocked as late as the banks' own registers: the trunk's arrival at a bank pin
+# plus the middle of the bank's insertion range (its Liberty view's minimum and maximum clock tree
+# paths). Delay buffers go in at the root of the register tree, beside the trunk's root, until its
+# mean arrival is within 10 ps of that. The trunk's arrival is read again after each buffer: the
+# first one takes the long run to the register root off the port's net, which made the trunk 33 ps
+# faster in r08's first tree, and the target there was taken before it and from the view's maximum,
+# which left the top's flops 65 ps later than the banks' mean.
 proc mean_arrival {pins} {
     set sum 0.0
     foreach pin $pins {
@@ -184,17 +188,28 @@ proc mean_arrival {pins} {
     return [expr {$sum / [llength $pins]}]
 }
 
-set bank_insertion 0.0
+proc view_path {text kind lib} {
+    set pattern [string map [list KIND $kind] \
+        {KIND_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)}]
+    if {![regexp $pattern $text -> value]} {
+        error "no ${kind}_clock_tree_path in $lib"
+    }
+    return $value
+}
+
+set bank_insertion {}
 foreach lib $::env(SLOW_MACRO_LIBS) {
     if {[string match *tlb_bank* $lib]} {
         set file [open $lib]
         set text [read $file]
         close $file
-        if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} \
-            $text -> bank_insertion]} {
-            error "no max_clock_tree_path in $lib"
-        }
+        set bank_insertion_min [view_path $text min $lib]
+        set bank_insertion_max [view_path $text max $lib]
+        set bank_insertion [expr {($bank_insertion_min + $bank_insertion_max) / 2.0}]
     }
+}
+if {$bank_insertion eq {}} {
+    error "no bank view among the macro libraries"
 }
 set bank_clock_pins {}
 foreach iterm $bank_pins {
@@ -206,19 +221,22 @@ foreach inst [$block getInsts] {
         lappend flop_clock_pins [get_pins [$inst getName]/CLK]
     }
 }
-set target [expr {[mean_arrival $bank_clock_pins] + $bank_insertion}]
+proc balance_target {} {
+    return [expr {[mean_arrival $::bank_clock_pins] + $::bank_insertion}]
+}
 set pad_master BUFx4_ASAP7_75t_SL
 set pads 0
-while {[mean_arrival $flop_clock_pins] < $target - 10.0 && $pads < 40} {
+lassign [[[$block findInst clk_trunk_root] findITerm A] getAvgXY] found root_x root_y
+while {[mean_arrival $flop_clock_pins] < [balance_target] - 10.0 && $pads < 40} {
     set loads {}
     foreach iterm [$clock_net getITerms] {
         if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne "clk_trunk_root"} {
             lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
         }
     }
-    lassign [[lindex [$clock_net getITerms] 0] getAvgXY] found x y
     insert_buffer -buffer_cell $pad_master -load_pins $loads -buffer_name clk_pad_$pads \
-        -net_name clk_pad_net_$pads -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+        -net_name clk_pad_net_$pads \
+        -location [list [expr {double($root_x) / $dbu}] [expr {double($root_y) / $dbu}]]
     incr pads
     estimate_parasitics -placement
 }
@@ -227,8 +245,9 @@ estimate_parasitics -placement
 
 set file [open $reports/cts_clock.rpt w]
 puts $file [format "bank_pin_arrival_ps %.1f" [mean_arrival $bank_clock_pins]]
-puts $file [format "bank_insertion_ps %.1f" $bank_insertion]
-puts $file [format "target_ps %.1f" $target]
+puts $file [format "bank_insertion_ps %.1f (%.1f to %.1f)" $bank_insertion $bank_insertion_min \
+    $bank_insertion_max]
+puts $file [format "target_ps %.1f" [balance_target]]
 puts $file [format "flop_mean_arrival_ps %.1f" [mean_arrival $flop_clock_pins]]
 puts $file "pad_buffers $pads"
 foreach pin $bank_clock_pins {

@@ -38,48 +38,8 @@ clock_tree_synthesis -buf_list $buffers -root_buf [lindex $buffers end] \
     -repair_clock_nets -apply_ndr none {*}$::env(CTS_OPTIONS)
 
 # CLOCK NETWORK
-proc clock_nets {root through_gates} {
-    set nets {}
-    set queue [list $root]
-    while {[llength $queue] > 0} {
-        set net [lindex $queue 0]
-        set queue [lrange $queue 1 end]
-        lappend nets $net
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} {
-                continue
-            }
-            set master [[[$iterm getInst] getMaster] getName]
-            if {[string match BUF* $master] || ($through_gates && [string match ICG* $master])} {
-                set output [[$iterm getInst] getFirstOutput]
-                if {$output ne "NULL" && [$output getNet] ne "NULL"} {
-                    lappend queue [$output getNet]
-                }
-            }
-        }
-    }
-    return $nets
-}
-
-proc sinks_of {net} {
-    set sinks {}
-    foreach iterm [$net getITerms] {
-        set master [[[$iterm getInst] getMaster] getName]
-        if {[$iterm isInputSignal] && ![string match BUF* $master] && ![string match ICG* $master]} {
-            lappend sinks $iterm
-        }
-    }
-    return $sinks
-}
-
-proc place_near {inst x y} {
-    set core [$::block getCoreArea]
-    set master [$inst getMaster]
-    set x [expr {max([$core xMin], min($x, [$core xMax] - [$master getWidth]))}]
-    set y [expr {max([$core yMin], min($y, [$core yMax] - [$master getHeight]))}]
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-}
+# clock_nets, sinks_of and place_near are shared with the top's tree stage.
+source flow/scripts/clock_leaves.tcl
 
 # Puts a new buffer between a pin and the net that drives it.
 proc buffer_pin {iterm master name} {

@@ -247,7 +247,7 @@ PYTHON_EXE ?= python3
 
 # $(1) level, $(2) level folder, $(3) settings prefix, $(4) GDS of hardened blocks
 define later_stages
-$(2)/cts.stamp: $(2)/place.odb $$($(3)_LATE_DEPS) FORCE | $(2)/logs
+$(2)/cts.stamp: $(2)/place.odb $$($(3)_LATE_DEPS) $$(FAST_LIBS) FORCE | $(2)/logs
 	$$(call stamp,$$< $$($(3)_LATE_DEPS) flow/sdc/$(1).sdc $(SCRIPTS)/load.tcl $(SCRIPTS)/$$($(3)_CTS_SCRIPT) $(SCRIPTS)/clock_leaves.tcl,$$($(3)_COMMON) $$($(3)_LATE_VIEWS) $$(FLOW_SETTINGS) $$(LATE_SETTINGS) CTS_OPTIONS='$$($(3)_CTS_OPTIONS)' CTS_BUFFERS='$$(CTS_BUFFERS)' $$(LAYOUT_THREADS))
 $(2)/cts.odb: $(2)/cts.stamp
 	$$(call run,$$($(3)_ENV) $$($(3)_LATE_VIEWS) $$(LATE_SETTINGS) CTS_OPTIONS='$$($(3)_CTS_OPTIONS)' CTS_BUFFERS='$$(CTS_BUFFERS)',cts,$$(OPENROAD_RUN) $(SCRIPTS)/$$($(3)_CTS_SCRIPT))

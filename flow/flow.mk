@@ -253,7 +253,7 @@ $(2)/cts.odb: $(2)/cts.stamp
 	$$(call run,$$($(3)_ENV) $$($(3)_LATE_VIEWS) $$(LATE_SETTINGS) CTS_OPTIONS='$$($(3)_CTS_OPTIONS)' CTS_BUFFERS='$$(CTS_BUFFERS)',cts,$$(OPENROAD_RUN) $(SCRIPTS)/$$($(3)_CTS_SCRIPT))
 
 $(2)/global_route.stamp: $(2)/cts.odb FORCE | $(2)/logs
-	$$(call stamp,$$< $$($(3)_LATE_DEPS) flow/sdc/$(1).sdc $(SCRIPTS)/load.tcl $(SCRIPTS)/global_route.tcl $(SCRIPTS)/violations.tcl $(SCRIPTS)/routing_layers.tcl,$$($(3)_COMMON) $$($(3)_LATE_VIEWS) $$(FLOW_SETTINGS) $$(LATE_SETTINGS) MAX_OVERFLOW=$$($(3)_MAX_OVERFLOW) $$(LAYOUT_THREADS))
+	$$(call stamp,$$< $$($(3)_LATE_DEPS) flow/sdc/$(1).sdc $(SCRIPTS)/load.tcl $(SCRIPTS)/global_route.tcl $(wildcard $(SCRIPTS)/global_route_$(1).tcl) $(SCRIPTS)/violations.tcl $(SCRIPTS)/routing_layers.tcl,$$($(3)_COMMON) $$($(3)_LATE_VIEWS) $$(FLOW_SETTINGS) $$(LATE_SETTINGS) MAX_OVERFLOW=$$($(3)_MAX_OVERFLOW) $$(LAYOUT_THREADS))
 $(2)/global_route.odb: $(2)/global_route.stamp
 	$$(call run,$$($(3)_ENV) $$($(3)_LATE_VIEWS) $$(LATE_SETTINGS) MAX_OVERFLOW=$$($(3)_MAX_OVERFLOW),global_route,$$(OPENROAD_RUN) $(SCRIPTS)/global_route.tcl)
 

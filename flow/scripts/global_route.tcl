@@ -76,13 +76,22 @@ set congestion {-allow_congestion -congestion_iterations 15}
 # setup margin covers what legalization and detailed routing took from the bank in run r05: -2.6 ps
 # at the end of repair, -27.1 ps after legalization and -47.4 ps routed. The slew margin covers
 # the routed bank's 16 pins over the limit, against 8 at global route.
-unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design -slew_margin 15 -cap_margin 10 -max_utilization 80
-repair_timing -setup -setup_margin 25 -repair_tns 50 -max_iterations 500 -max_utilization 80 \
-    -verbose
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_iterations 300 -max_utilization 80 \
-    -max_buffer_percent 10 -verbose
-set_case_analysis 0 [get_ports {scan_en test_mode}]
+proc repair_on_global_routes {} {
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    repair_design -slew_margin 15 -cap_margin 10 -max_utilization 80
+    repair_timing -setup -setup_margin 25 -repair_tns 50 -max_iterations 500 -max_utilization 80 \
+        -verbose
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_iterations 300 -max_utilization 80 \
+        -max_buffer_percent 10 -verbose
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
+}
+
+# A level may replace the repair with its own, in a script of its own name.
+set level_repair flow/scripts/global_route_$level.tcl
+if {[file exists $level_repair]} {
+    source $level_repair
+}
+repair_on_global_routes
 
 # LEGALIZE
 # The nets of cells that legalization moves are routed again.

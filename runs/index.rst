@@ -142,3 +142,13 @@ top's figures are its global route's before repair, since it was not routed.
      - not routed
      - not counted
      - 359.80 x 332.64
+   * - r08
+     - sibuyan_tlb
+     - global route (hold repair did not finish)
+     - -501.6 (before repair)
+     - not recorded
+     - -64.8 (FF, before repair)
+     - 263
+     - not routed
+     - not counted
+     - 359.80 x 332.64

@@ -93,6 +93,20 @@ bump-map-selftest:
 	  CSV=$(REPORTS_DIR)/selftest/bumps.csv $(BUMP_MAP),sits on M9 straps of VDD and VSS)
 	@if [ -e $(REPORTS_DIR)/selftest/bumps.toml ]; then echo "a failed bump map was written"; exit 1; fi
 
+# BUMP TABLE
+# The committed table and picture of the bumps, made from the supply sources of the top's sign-off
+# configuration. The die, bank and two-row margin are the plan's figures, and the channel is the
+# flow's own.
+BUMP_CONFIG ?= signoff/$(TOP).toml
+BUMP_DOC ?= doc/bumps.rst
+BUMP_PICTURE ?= runs/$(TOP)_bumps.png
+TOP_CHANNEL = $(patsubst CHANNEL=%,%,$(filter CHANNEL=%,$(TOP_FLOORPLAN)))
+BUMP_TABLE = $(PYTHON) scripts/bump_table.py --die 359.80 332.64 --bank 173.34 115.56 \
+  --channel $(TOP_CHANNEL) --margin 0.54
+
+bump-table:
+	$(BUMP_TABLE) $(BUMP_CONFIG) $(BUMP_DOC) $(BUMP_PICTURE)
+
 # EARLY STATIC DROP
 # The placed grid of each level against its share of the drop limit, at the workload power of the
 # last sign-off run, with the top fed at its bump pads.
@@ -124,4 +138,5 @@ ir-early-selftest:
 	  $(IR_SETTINGS) $(IR_BANK) ODB=$(IR_BANK_ODB) OUT_DIR=$(REPORTS_DIR)/selftest/ir_early SOURCES=$(REPORTS_DIR)/selftest/absent.toml $(IR_EARLY),absent.toml not found)
 
 .PHONY: slvt-share slvt-share-selftest sram-power sram-power-selftest bump-map bump-map-selftest \
+  bump-table \
   ir-early ir-early-selftest

@@ -103,9 +103,33 @@ BUMP_PICTURE ?= runs/$(TOP)_bumps.png
 TOP_CHANNEL = $(patsubst CHANNEL=%,%,$(filter CHANNEL=%,$(TOP_FLOORPLAN)))
 BUMP_TABLE = $(PYTHON) scripts/bump_table.py --die 359.80 332.64 --bank 173.34 115.56 \
   --channel $(TOP_CHANNEL) --margin 0.54
+BUMP_SCRATCH = $(REPORTS_DIR)/selftest/bump_table
+SCRATCH_CHECK = $(BUMP_TABLE) --check $(BUMP_CONFIG) $(BUMP_SCRATCH)/$(BUMP_DOC) $(BUMP_SCRATCH)/$(BUMP_PICTURE)
 
 bump-table:
 	$(BUMP_TABLE) $(BUMP_CONFIG) $(BUMP_DOC) $(BUMP_PICTURE)
+
+bump-table-check:
+	$(BUMP_TABLE) --check $(BUMP_CONFIG) $(BUMP_DOC) $(BUMP_PICTURE)
+
+# The check must pass on untouched copies of the committed files, then fail without the picture,
+# on a table with one net changed, and on a map with one pad moved off the pitch.
+bump-table-selftest:
+	$(call need,$(BUMP_TOML) $(BUMP_DOC) $(BUMP_PICTURE))
+	rm -rf $(BUMP_SCRATCH)
+	mkdir -p $(BUMP_SCRATCH)/$(dir $(BUMP_DOC)) $(BUMP_SCRATCH)/$(dir $(BUMP_PICTURE))
+	cp $(BUMP_DOC) $(BUMP_SCRATCH)/$(BUMP_DOC)
+	cp $(BUMP_PICTURE) $(BUMP_SCRATCH)/$(BUMP_PICTURE)
+	$(SCRATCH_CHECK)
+	rm $(BUMP_SCRATCH)/$(BUMP_PICTURE)
+	$(call expect_failure,$(BUMP_SCRATCH)/no_picture.log,$(SCRATCH_CHECK),$(notdir $(BUMP_PICTURE)) not found)
+	cp $(BUMP_PICTURE) $(BUMP_SCRATCH)/$(BUMP_PICTURE)
+	sed -i '0,/  VDD  /s//  VSS  /' $(BUMP_SCRATCH)/$(BUMP_DOC)
+	$(call expect_failure,$(BUMP_SCRATCH)/edited.log,$(SCRATCH_CHECK),differs from the bump map at line)
+	awk -f tests/cases/bump_moved_pad.awk $(BUMP_TOML) > $(BUMP_SCRATCH)/moved_pad.bumps.toml
+	echo 'include = ["$(BUMP_SCRATCH)/moved_pad.bumps.toml"]' > $(BUMP_SCRATCH)/moved_pad.toml
+	$(call expect_failure,$(BUMP_SCRATCH)/moved_pad.log,\
+	  $(BUMP_TABLE) --check $(BUMP_SCRATCH)/moved_pad.toml $(BUMP_DOC) $(BUMP_PICTURE),are not 50 um apart)
 
 # EARLY STATIC DROP
 # The placed grid of each level against its share of the drop limit, at the workload power of the
@@ -138,5 +162,5 @@ ir-early-selftest:
 	  $(IR_SETTINGS) $(IR_BANK) ODB=$(IR_BANK_ODB) OUT_DIR=$(REPORTS_DIR)/selftest/ir_early SOURCES=$(REPORTS_DIR)/selftest/absent.toml $(IR_EARLY),absent.toml not found)
 
 .PHONY: slvt-share slvt-share-selftest sram-power sram-power-selftest bump-map bump-map-selftest \
-  bump-table \
+  bump-table bump-table-check bump-table-selftest \
   ir-early ir-early-selftest

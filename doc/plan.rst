@@ -350,6 +350,14 @@ The grid is sized here, at the floorplan, and is signed off unchanged. The bump 
 back from the top's grid by ``make bump-map``: each pad is given as points every 2 um along every M9 strap
 under it, since M9 is too thin for one point per bump.
 
+The bump table is made from those same points, as the top's sign-off configuration includes them, so it
+lists exactly the bumps that sign-off feeds. ``make bump-table`` groups each pad's points back into one
+bump and writes the `Sibuyan-TLB bump map <bumps.rst>`_ (name, net, pad centre and pad size of every bump)
+and its picture of the bumps over the top's outline and the four banks, ``runs/sibuyan_tlb_bumps.png``.
+It stops if the bumps leave the 50 um pitch, do not alternate by column, or are not centred on the
+359.80 x 332.64 um die, which it takes with the bank outline from this plan. ``make bump-table-check``
+fails when the committed table or picture differs from what the bump map gives.
+
 Limits and currents
 ~~~~~~~~~~~~~~~~~~~
 

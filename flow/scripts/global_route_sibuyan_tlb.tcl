@@ -5,22 +5,120 @@
 # test_mode free, the reset bypass hands presetn to the gate that drives apb_pready, and that
 # shift-only path was timed against func's 952 ps: on run r08's global route it was -3,665 ps of
 # the -3,683 ps of total negative slack that the setup repair worked on.
-#
-# Hold is repaired with both controls free, so that shift paths get repair too. On r08's global
-# route, 1,575 endpoints started within the margin, 344 of them below zero at FF, nearly all on the
-# register tree's branches above the banks' north pin edges: clock nets there, routed around the
-# congestion at those edges, had twice their estimated load (clkbuf_2_2_0_clk_regs drove 41.8 fF
-# against 20.4 fF at the tree, a capture edge 67 ps late). Each hold move reroutes its nets at once,
-# about one a second, and r08's repair passed 450 endpoints of its first pass in that time, so the
-# passes are bounded here and whatever is left is reported after the stage.
 proc repair_on_global_routes {} {
     unset_case_analysis [get_ports {scan_en test_mode}]
     repair_design -slew_margin 15 -cap_margin 10 -max_utilization 80
     set_case_analysis 0 [get_ports {scan_en test_mode}]
     repair_timing -setup -setup_margin 25 -repair_tns 50 -max_iterations 500 -max_utilization 80 \
         -verbose
+    repair_hold_on_routed_clocks
+}
+
+# HOLD
+# On r08's global route, 1,575 endpoints started within the hold margin, 344 of them below zero at
+# FF, nearly all on the register tree's branches above the banks' north pin edges. Clock nets there
+# are routed around the congestion at those edges with twice their estimated load
+# (clkbuf_2_2_0_clk_regs drove 41.8 fF against 20.4 fF at the tree, a capture edge 67 ps late), so
+# hold is repaired against the routed clock. Each hold move on global-route parasitics reroutes its
+# nets at once, about 13 endpoints a minute, and one pass over 1,574 endpoints would take two hours.
+# The clock nets therefore keep their global-route parasitics, read back from a file, and the data
+# nets are estimated from placement, which leaves out their detours and so errs toward more delay.
+proc repair_hold_on_routed_clocks {} {
+    set prefix $::level_dir/global_route_clock
+    estimate_parasitics -global_routing -spef_file $prefix.spef
+    set clock_nets {}
+    foreach net [$::block getNets] {
+        if {[$net getSigType] eq "CLOCK"} {
+            dict set clock_nets [string map {\\ {}} [$net getName]] 1
+        }
+    }
+    foreach corner $::corners {
+        clock_only_spef $clock_nets ${prefix}_$corner.spef ${prefix}_${corner}_clock.spef
+    }
+
+    # The router follows every change below and routes the changed nets at the end.
+    global_route -start_incremental {*}$::congestion
+
+    # A bank's scan output drives the next top flip-flop of its chain over up to 40 fF, and the
+    # resizer inserts no hold delay at a block's pin: bank_req_set[6] stayed at -63.4 ps through
+    # r08's repair. Each such net gets a buffer beside its loads, which hold repair can then delay.
+    set buffered 0
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] getType] ne "BLOCK"} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {![$iterm isOutputSignal] || $net eq "NULL"
+                    || ![string match scan_out* [[$iterm getMTerm] getName]]} {
+                continue
+            }
+            set loads {}
+            set xs {}
+            set ys {}
+            foreach load [$net getITerms] {
+                if {[$load isInputSignal]} {
+                    lappend loads [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+                    lassign [$load getAvgXY] found x y
+                    lappend xs $x
+                    lappend ys $y
+                }
+            }
+            if {![llength $loads]} {
+                continue
+            }
+            set x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs]) / $::dbu}]
+            set y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys]) / $::dbu}]
+            insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $loads \
+                -buffer_name scan_hop_$buffered -net_name scan_hop_net_$buffered -location [list $x $y]
+            incr buffered
+        }
+    }
+    puts "bank scan outputs buffered: $buffered"
+
+    estimate_parasitics -placement
+    foreach corner $::corners {
+        read_spef -corner $corner ${prefix}_${corner}_clock.spef
+    }
     unset_case_analysis [get_ports {scan_en test_mode}]
-    repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_passes 2 -max_utilization 80 \
-        -max_buffer_percent 10 -verbose
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 25 -max_utilization 80 \
+        -max_buffer_percent 30 -verbose
     set_case_analysis 0 [get_ports {scan_en test_mode}]
+    global_route -end_incremental {*}$::congestion
+    estimate_parasitics -global_routing
+}
+
+# The estimated parasitics' file keeps its header and name map, and only the clock nets' sections.
+proc clock_only_spef {clock_nets source target} {
+    set in [open $source]
+    set out [open $target w]
+    set names {}
+    set header 1
+    set keep 0
+    set kept 0
+    while {[gets $in line] >= 0} {
+        if {[string match {\*D_NET *} $line]} {
+            set name [lindex $line 1]
+            if {[dict exists $names $name]} {
+                set name [dict get $names $name]
+            }
+            set keep [dict exists $clock_nets [string map {\\ {}} $name]]
+            incr kept $keep
+            set header 0
+        } elseif {$header && [regexp {^(\*[0-9]+) (\S+)$} $line -> key value]} {
+            dict set names $key $value
+        }
+        if {$header || $keep} {
+            puts $out $line
+        }
+        if {!$header && $line eq "*END"} {
+            set keep 0
+        }
+    }
+    close $in
+    close $out
+    puts "$target: $kept of [dict size $clock_nets] clock nets"
+    if {$kept < [dict size $clock_nets] * 0.9} {
+        error "$source holds only $kept of the [dict size $clock_nets] clock nets"
+    }
 }

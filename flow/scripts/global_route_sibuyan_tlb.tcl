@@ -42,6 +42,7 @@ proc repair_hold_on_routed_clocks {} {
     # A bank's scan output drives the next top flip-flop of its chain over up to 40 fF, and the
     # resizer inserts no hold delay at a block's pin: bank_req_set[6] stayed at -63.4 ps through
     # r08's repair. Each such net gets a buffer beside its loads, which hold repair can then delay.
+    set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
     set buffered 0
     foreach inst [$::block getInsts] {
         if {[[$inst getMaster] getType] ne "BLOCK"} {
@@ -58,7 +59,7 @@ proc repair_hold_on_routed_clocks {} {
             set ys {}
             foreach load [$net getITerms] {
                 if {[$load isInputSignal]} {
-                    lappend loads [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+                    lappend loads $load
                     lassign [$load getAvgXY] found x y
                     lappend xs $x
                     lappend ys $y
@@ -67,10 +68,17 @@ proc repair_hold_on_routed_clocks {} {
             if {![llength $loads]} {
                 continue
             }
-            set x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs]) / $::dbu}]
-            set y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys]) / $::dbu}]
-            insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $loads \
-                -buffer_name scan_hop_$buffered -net_name scan_hop_net_$buffered -location [list $x $y]
+            set buffer [odb::dbInst_create $::block $master scan_hop_$buffered]
+            set output [odb::dbNet_create $::block scan_hop_net_$buffered]
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $output
+            foreach load $loads {
+                $load disconnect
+                $load connect $output
+            }
+            $buffer setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+                [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+            $buffer setPlacementStatus PLACED
             incr buffered
         }
     }

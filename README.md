@@ -66,7 +66,8 @@ The test command, which CI runs, is:
 
 It runs the sign-off function checks (lock, design, bench, mutants, coverage) at both levels, the bank
 flow through global placement, the top synthesis, `signoff run --early` at both levels, and the
-floorplan and scan target check on the placed bank, together with its self-test on a damaged bank.
+floorplan and scan target check on the placed bank, together with its self-test on a damaged bank, and
+the bump table check with its self-test.
 
 Other targets:
 
@@ -80,6 +81,7 @@ Other targets:
 | `make xcheck` | the four-state reset check in Icarus, on the RTL and the synthesized netlists |
 | `make flat-timing`, `make clock-insertion` | flat timing across the hierarchy, and clock insertion and skew |
 | `make slvt-share`, `make sram-power`, `make bump-map` | the SLVT share, the SRAM power in the sign-off power table, and the bump map |
+| `make bump-table`, `make bump-table-check` | the bump table (`doc/bumps.rst`) and picture (`runs/sibuyan_tlb_bumps.png`) from the sign-off supply sources, and the check that the committed ones match them |
 | `make ir-early` | the static drop of each placed grid against its level's share, fed at the bump pads |
 | `make model` | the Murphi models of the protocol and the bank pipeline (outside CI) |
 | `make pictures` | the small layout pictures in `runs/` |

@@ -11,37 +11,25 @@ proc repair_on_global_routes {} {
     set_case_analysis 0 [get_ports {scan_en test_mode}]
     repair_timing -setup -setup_margin 25 -repair_tns 50 -max_iterations 500 -max_utilization 80 \
         -verbose
-    repair_hold_on_routed_clocks
+    repair_hold_on_routed_parasitics
 }
 
 # HOLD
 # On r08's global route, 1,575 endpoints started within the hold margin, 344 of them below zero at
 # FF, nearly all on the register tree's branches above the banks' north pin edges. Clock nets there
 # are routed around the congestion at those edges with twice their estimated load
-# (clkbuf_2_2_0_clk_regs drove 41.8 fF against 20.4 fF at the tree, a capture edge 67 ps late), so
-# hold is repaired against the routed clock. Each hold move on global-route parasitics reroutes its
-# nets at once, about 13 endpoints a minute, and one pass over 1,574 endpoints would take two hours.
-# The clock nets therefore keep their global-route parasitics, read back from a file, and the data
-# nets are estimated from placement, which leaves out their detours and so errs toward more delay.
-proc repair_hold_on_routed_clocks {} {
-    set prefix $::level_dir/global_route_clock
-    estimate_parasitics -global_routing -spef_file $prefix.spef
-    set clock_nets {}
-    foreach net [$::block getNets] {
-        if {[$net getSigType] eq "CLOCK"} {
-            dict set clock_nets [string map {\\ {}} [$net getName]] 1
-        }
-    }
-    foreach corner $::corners {
-        clock_only_spef $clock_nets ${prefix}_$corner.spef ${prefix}_${corner}_clock.spef
-    }
-
-    # The router follows every change below and routes the changed nets at the end.
-    global_route -start_incremental {*}$::congestion
-
+# (clkbuf_2_2_0_clk_regs drove 41.8 fF against 20.4 fF at the tree, a capture edge 67 ps late).
+# Each hold move on global-route parasitics reroutes its nets at once, about 13 endpoints a minute,
+# and one pass over 1,574 endpoints would take two hours. Every net therefore keeps its
+# global-route parasitics, read back from the estimate's own file, and only the nets that repair
+# changes are estimated again, from placement. With the data nets estimated from placement too, the
+# long response nets looked 75 ps faster than routed, and hold repair put ten buffers on the
+# responses' setup paths (run r09, -439.9 ps after the stage).
+proc repair_hold_on_routed_parasitics {} {
     # A bank's scan output drives the next top flip-flop of its chain over up to 40 fF, and the
     # resizer inserts no hold delay at a block's pin: bank_req_set[6] stayed at -63.4 ps through
     # r08's repair. Each such net gets a buffer beside its loads, which hold repair can then delay.
+    global_route -start_incremental {*}$::congestion
     set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
     set buffered 0
     foreach inst [$::block getInsts] {
@@ -83,10 +71,15 @@ proc repair_hold_on_routed_clocks {} {
         }
     }
     puts "bank scan outputs buffered: $buffered"
+    global_route -end_incremental {*}$::congestion
 
+    # The router follows every change that repair makes and routes the changed nets at the end.
+    set prefix $::level_dir/global_route
+    estimate_parasitics -global_routing -spef_file $prefix.spef
+    global_route -start_incremental {*}$::congestion
     estimate_parasitics -placement
     foreach corner $::corners {
-        read_spef -corner $corner ${prefix}_${corner}_clock.spef
+        read_spef -corner $corner ${prefix}_$corner.spef
     }
     unset_case_analysis [get_ports {scan_en test_mode}]
     repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 25 -max_utilization 80 \
@@ -94,39 +87,4 @@ proc repair_hold_on_routed_clocks {} {
     set_case_analysis 0 [get_ports {scan_en test_mode}]
     global_route -end_incremental {*}$::congestion
     estimate_parasitics -global_routing
-}
-
-# The estimated parasitics' file keeps its header and name map, and only the clock nets' sections.
-proc clock_only_spef {clock_nets source target} {
-    set in [open $source]
-    set out [open $target w]
-    set names {}
-    set header 1
-    set keep 0
-    set kept 0
-    while {[gets $in line] >= 0} {
-        if {[string match {\*D_NET *} $line]} {
-            set name [lindex $line 1]
-            if {[dict exists $names $name]} {
-                set name [dict get $names $name]
-            }
-            set keep [dict exists $clock_nets [string map {\\ {}} $name]]
-            incr kept $keep
-            set header 0
-        } elseif {$header && [regexp {^(\*[0-9]+) (\S+)$} $line -> key value]} {
-            dict set names $key $value
-        }
-        if {$header || $keep} {
-            puts $out $line
-        }
-        if {!$header && $line eq "*END"} {
-            set keep 0
-        }
-    }
-    close $in
-    close $out
-    puts "$target: $kept of [dict size $clock_nets] clock nets"
-    if {$kept < [dict size $clock_nets] * 0.9} {
-        error "$source holds only $kept of the [dict size $clock_nets] clock nets"
-    }
 }

@@ -87,7 +87,8 @@ Other targets:
 | `make pictures` | the small layout pictures in `runs/` |
 
 Each project check has a `-selftest` target that runs it on a damaged input and passes only when the
-check fails there. Hand-off views are in `build/<level>/`: `final.gds`, `final.def`, `final.v`,
-`final.spef`, the bank's `views/` (LEF and Liberty), and the constraints are `flow/sdc/<level>.sdc`,
-with the mode chosen by `SIGNOFF_MODE` (`func` or `shift`). Build results go to `build/`, which is not
+check fails there. `make handoff` copies the hand-off views to `build/handoff/<level>/`: `final.gds`, `final.def`,
+`final.v` and `final.spef` of each level, the bank's LEF and Liberty (slow, typical, fast), and each
+level's constraints resolved for each mode (`func.sdc`, `shift.sdc`). The top has no LEF or Liberty
+view yet. Build results go to `build/`, which is not
 committed.

@@ -12,6 +12,20 @@ proc repair_on_global_routes {} {
     repair_timing -setup -setup_margin 25 -repair_tns 50 -max_iterations 500 -max_utilization 80 \
         -verbose
     repair_hold_on_routed_parasitics
+
+    # Legalizing r09's 2,945 hold buffers moved their neighbours, and setup fell from -12.3 ps
+    # after its repair to -166.4 ps after the stage (an AOI22x1 left driving 32.5 fF). The cells
+    # are legalized here and the design repaired again on the new global routes. Setup repair keeps
+    # every buffer, the hold buffers among them.
+    global_route -start_incremental {*}$::congestion
+    detailed_placement
+    global_route -end_incremental {*}$::congestion
+    estimate_parasitics -global_routing
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    repair_design -slew_margin 15 -cap_margin 10 -max_utilization 80
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
+    repair_timing -setup -setup_margin 25 -repair_tns 50 -max_iterations 300 -max_utilization 80 \
+        -skip_buffer_removal -verbose
 }
 
 # HOLD

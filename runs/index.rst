@@ -7,7 +7,9 @@ and clock gates in. Up to r03 the clocks are ideal and the overflow is that of t
 global route. In r04 the clocks are propagated, slack is the flow's own on extracted parasitics, hold is
 the worse of SS and FF, overflow is the routing stage's own global route, and DRC is the count that the
 detailed router left. In r05 the bank's slack is sign-off's, hold its worst in either mode, and the
-top's figures are its global route's before repair, since it was not routed.
+top's figures are its global route's before repair, since it was not routed. In r08 the top's figures
+are again its global route's before repair, and in r09 they are the flow's own at the end of the
+global-route stage of its last repair attempt.
 
 .. list-table::
    :header-rows: 1
@@ -149,6 +151,26 @@ top's figures are its global route's before repair, since it was not routed.
      - not recorded
      - -64.8 (FF, before repair)
      - 263
+     - not routed
+     - not counted
+     - 359.80 x 332.64
+   * - r09
+     - tlb_bank
+     - rebuilt from RTL, routed, GDS, ECO, SIGNOFF PASS
+     - +0.08 (sign-off)
+     - 0
+     - +4.5
+     - 0
+     - 0
+     - 29,020
+     - 173.34 x 115.56
+   * - r09
+     - sibuyan_tlb
+     - global route, fourth repair attempt (not routed)
+     - -114.2
+     - -269.5
+     - -34.9 (FF)
+     - 248
      - not routed
      - not counted
      - 359.80 x 332.64

@@ -11,19 +11,27 @@ macros in all.
 
 The specification is in `doc/`: `interface.rst` (ports, operations, encodings, ordering, registers and
 resets), `plan.rst` (units, partition boundary, clocks, floorplan and budgets), `design_review.rst` and
-`model.rst`. Runs and their records are in `runs/`.
+`model.rst`, with the integration note `integration.rst` and the bump table `bumps.rst`. Runs and their
+records are in `runs/`.
 
 ## Status
 
 The bank partition `tlb_bank` is **signed off**: in run r06 the sign-off command gave SIGNOFF PASS on it
-(`runs/r06-bank-signoff-pass.rst`), with setup met at SS by 0.08 ps, so it has no setup margin left. The
-top level `sibuyan_tlb` is **not signed off**. It was laid out on the bank's new abstract through global
-route in run r05 and stopped there, since its bank-response paths missed by 354 ps. With the merge gates
-held at their response register it reads -0.5 ps at its clock tree on the signed-off bank (run r07), but it
-has not been routed again, and its sign-off figures are still r04's. `signoff/pending` lists every open item
-with its figure, and `runs/r06-bank-signoff-pass.rst`, `runs/r05-bank-floorplan.rst` and
-`runs/r04-first-full-pass.rst` give the causes. The ECO on a routed database swaps threshold flavours
-only; repair with new cells after routing does not finish yet.
+(`runs/r06-bank-signoff-pass.rst`), and in run r09, rebuilt from RTL in an empty build folder, it gave
+the same figures and SIGNOFF PASS again (`runs/r09-signoff-tlb_bank.txt`). Setup is met at SS by
+0.08 ps, so the bank has no setup margin left.
+
+The top level `sibuyan_tlb` is **not signed off**, and it has not been routed since run r04, whose
+sign-off figures are still the latest. Its clock tree was rebuilt in run r08 (setup -1.7 ps, hold
++15.9 ps at FF, estimated). On its global route, hold falls to -64.8 ps at FF, because the register
+tree's branches above the north banks' pin edges are routed around the congestion there. Four repair
+attempts in run r09 (`runs/r09-top-global-route.rst`) ended at best with setup -114.2 ps and hold
+-34.9 ps at FF, so the top was not taken to detailed routing. The congestion at the north pin edges and
+in the central channel is the open cause. `signoff/pending` lists every open item with its figure. The
+ECO on a routed database swaps threshold flavours only; repair with new cells after routing does not
+finish yet. The bank's clock-tree stage keeps its own copy of the gate-subtree placement that the
+top's stage takes from `flow/scripts/clock_leaves.tcl`, so that the signed-off bank's tree is not
+rebuilt for a change of text alone.
 
 RTL freeze: the RTL and the SRAM models are frozen at commit `42d25cc`, with `BATCH_DEPTH` 4. From here
 on an RTL change needs a reason from a report, a review or a failing test, written in its commit
@@ -35,12 +43,12 @@ Figures name the run in `runs/` that produced them; `runs/index.rst` has the tab
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| clock | 952 ps (1.05 GHz) at SS, 0.63 V, 100 C | bank: sign-off +0.08 ps (r06); top: -0.5 ps at its clock tree (r07, estimated), -306.2 ps routed in r04; flat across the hierarchy -521.8 ps in r04 | r06, r07, r04 |
-| hold at FF | met | bank +4.5 ps at FF, +18.9 ps in shift (r06); top -49.8 ps (r04); flat -29.3 ps at SS (r04) | r06, r04 |
+| clock | 952 ps (1.05 GHz) at SS, 0.63 V, 100 C | bank: sign-off +0.08 ps (r06, again in r09); top: -1.7 ps at its clock tree (r08, estimated), -114.2 ps at the end of its best global-route stage (r09), -306.2 ps routed in r04; flat across the hierarchy -521.8 ps in r04 | r06, r09, r08, r04 |
+| hold at FF | met | bank +4.5 ps at FF, +18.9 ps in shift (r06, again in r09); top -34.9 ps at the end of its best global-route stage (r09), -49.8 ps routed (r04); flat -29.3 ps at SS (r04) | r06, r09, r04 |
 | lookup hit latency | at most 6 cycles | 6 | bench `test=latency` |
 | sweep of a process-scoped batch | 512 cycles, lookups at full rate | 512 | bench `test=workload` |
 | issue rate | one lookup or EA invalidation per cycle | 100 per 100 cycles | bench `test=throughput` |
-| cells | about 26,000 per bank, 121,000 in all | bank 29,020 (3,749 hold buffers); top 38,390 (6,072 hold buffers) in r04, 5,111 hold buffers at its r05 clock tree | r06, r05, r04 |
+| cells | about 26,000 per bank, 121,000 in all | bank 29,020 (3,749 hold buffers); top 38,390 (6,072 hold buffers) in r04; 10,518 hold buffers at the top's r08 clock tree and 2,945 more at its r09 global route | r06, r08, r09, r04 |
 | SLVT share | at most 35% of cells | bank 26.0%, top 12.9%, all 22.6% | r04 (`make slvt-share`) |
 | bank outline | 3:2 at 53% starting utilization | 173.34 x 115.56 um, 52.7% at floorplan, 56.0% routed | r06 |
 | top outline | near-square, channels at most 12 um | 359.80 x 332.64 um (aspect 1.08), 12 um channels | r04 |
@@ -51,7 +59,7 @@ Figures name the run in `runs/` that produced them; `runs/index.rst` has the tab
 | DRC, LVS | clean | bank: router 0, DRC and LVS pass; top: LVS short and five DRC markers at a bank edge in r04, from an abstract since replaced, not routed again | r06, r04 |
 | scan | full scan, chains balanced | bank 4 chains, 3,617 flops, pass the flush; top 7 chains of 2,996-2,997 and one of 55 (r04) | r06, r04 (`make scan-flush-*`) |
 | four-state reset | no control output unknown | passes on the RTL and the synthesized netlists | `make xcheck` |
-| bench, coverage and mutants | sign-off function checks | pass at both levels | r04 |
+| bench, coverage and mutants | sign-off function checks | pass at both levels; every surviving mutant is argued equivalent in `runs/function.rst` | r04, CI |
 
 ## Building and testing
 

@@ -10,7 +10,8 @@ derived in the *Sibuyan-TLB design plan*. Figures below name the run in ``runs/`
 The bank is signed off. The sign-off command gave SIGNOFF PASS on it in run r06, and again in run r09 after
 a rebuild from an empty build folder, with the same figures. The top level is **not signed off**. Its only
 routed layout is that of run r04, built on a bank and a clock tree that have since been replaced. Its latest
-layout, in run r08, stopped in global route because hold repair did not converge. Top-level figures are
+layouts, in runs r08 and r09, stopped at global route, where four repair attempts in r09 ended at best
+with -114.2 ps of setup and -34.9 ps of hold at FF. Top-level figures are
 therefore either r04's routed ones or estimates from earlier stages, and each is marked. The open items
 are listed in the last section.
 
@@ -368,6 +369,8 @@ flat timing                func SS setup -521.8 ps and hold -29.3 ps over both n
                            since the top is not routed.
 =========================  ===========================================================================
 
-The latest top layout, run r08, reached global route on the signed-off bank and stopped there. Before
-repair it read -501.6 ps of setup at SS and -64.8 ps of hold at FF, and its hold repair was ended at
--63.4 ps with no database written.
+The latest top layouts, runs r08 and r09, reached global route on the signed-off bank and stopped
+there. Before repair the top read -501.6 ps of setup at SS and -64.8 ps of hold at FF. The best of r09's
+four repair attempts ended the stage at -114.2 ps of setup and -34.9 ps of hold at FF with 248
+overflows, so the top was not routed. The hold loss comes from register-tree branches above the north
+banks' pin edges that the router takes around the congestion there.

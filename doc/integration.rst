@@ -362,7 +362,7 @@ clock insertion            bank 250.5 to 305.8 ps from its pin against 300 ps, s
                            bank scope), since measured at 249.1 to 287.7 ps in run r06. Flat skew
                            198.2 ps against 100 ps (run r04), and the top's scopes not run since.
 scan flush                 the top's chains 0 to 3 fail on the doubled ``scan_out`` nets (run r04, not
-                           rebuilt). The bank's four chains pass on its r05 netlist.
+                           rebuilt). The bank's four chains pass on its r09 netlist.
 flat timing                func SS setup -521.8 ps and hold -29.3 ps over both netlists, bank to top
                            -327.7 ps and top to bank -205.2 ps (run r04). In shift -19.6 ps from
                            ``rst_n`` through the reset bypass to the bank reset pins. Not run again,

@@ -454,3 +454,5 @@ APB reset (``presetn``)
   disturbed. An access in the first cycle after release completes normally.
 
 In ``test_mode`` the reset synchronizers are bypassed so that the resets are controlled from the pins.
+The APB side still learns of the nest reset through its own two-flop synchronizer, which takes the nest
+synchronizer's third stage in every mode, not the bypass.

@@ -148,7 +148,12 @@ port                    dir    width  function
 ``reset_in_n``          in     1      raw reset pin
 ``test_mode``           in     1      bypass: ``reset_n = reset_in_n``
 ``reset_n``             out    1      third stage, drives the logic's synchronous resets
+``synced_n``            out    1      third stage without the bypass, for a synchronizer in another domain
 ======================  =====  =====  ====================================================================
+
+The nest reset enters the ``pclk`` domain from ``synced_n``, so that this crossing starts at a register in
+test mode too. Taken from ``reset_n``, scan shift timed the raw pin, with the tester's input window, and the
+whole nest reset network into the ``pclk`` synchronizer against the one-period crossing bound (run r10).
 
 The port readies are gated by the same ``reset_n``, so they are low at every edge at which the logic behind
 them is reset. Taking them from an earlier stage would drop them one cycle sooner, but a stage that feeds

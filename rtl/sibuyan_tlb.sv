@@ -52,6 +52,7 @@ module sibuyan_tlb
 
   logic test_enable;
   logic nest_rst_n;
+  logic nest_synced_n;
   logic nest_ready_n;
   logic apb_rst_n;
   logic nest_out_of_reset;
@@ -62,7 +63,8 @@ module sibuyan_tlb
     .clk(clk),
     .reset_in_n(rst_n),
     .test_mode(test_mode),
-    .reset_n(nest_rst_n)
+    .reset_n(nest_rst_n),
+    .synced_n(nest_synced_n)
   );
 
   // The readies follow the same synchronized reset as the logic behind them, so they are low at
@@ -73,15 +75,19 @@ module sibuyan_tlb
     .clk(pclk),
     .reset_in_n(presetn),
     .test_mode(test_mode),
-    .reset_n(apb_rst_n)
+    .reset_n(apb_rst_n),
+    .synced_n()
   );
 
   // The synchronizer resets to "nest in reset", so the APB side never sees a nest domain
-  // out of reset before it has sampled one.
+  // out of reset before it has sampled one. It takes the nest synchronizer's last stage, not the
+  // test-mode bypass, so that the crossing starts at a register in every mode: through the bypass,
+  // scan shift timed the raw pin, its tester window and the whole nest reset network into this
+  // pclk flip-flop against the one-period crossing bound.
   sync_cell u_nest_reset_sync (
     .clk(pclk),
     .rst_n(apb_rst_n),
-    .d(nest_rst_n),
+    .d(nest_synced_n),
     .q(nest_out_of_reset)
   );
 

@@ -46,6 +46,80 @@ clock_tree_synthesis -buf_list $buffers -root_buf [lindex $buffers end] -sink_cl
     -sink_clustering_size 12 -sink_clustering_max_diameter 30 \
     -repair_clock_nets -apply_ndr none {*}$::env(CTS_OPTIONS)
 
+# BRANCH SINKS
+# The tree builder hangs a few registers on a branch net, one buffer level above their neighbours:
+# in run r10 the port register u_request_issue.entry[0] sat on a branch of the port clock gate's
+# subtree and was clocked 80.7 ps before the port registers' mean at SS. Each register on a net
+# that also drives tree buffers moves to the leaf below that net whose driver is nearest. The tree
+# builder's dummy loads, cells without an output net, stay where it put them, and are no branch.
+source flow/scripts/clock_leaves.tcl
+proc tree_buffers_of {net} {
+    set buffers {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]
+                && [$inst getFirstOutput] ne "NULL" && [[$inst getFirstOutput] getNet] ne "NULL"} {
+            lappend buffers $inst
+        }
+    }
+    return $buffers
+}
+proc rehang_branch_sinks {root} {
+    set moved 0
+    foreach net [clock_nets $root 1] {
+        set sinks {}
+        foreach iterm [sinks_of $net] {
+            if {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+                lappend sinks $iterm
+            }
+        }
+        if {![llength $sinks] || ![llength [tree_buffers_of $net]]} {
+            continue
+        }
+        set leaves {}
+        set queue [list $net]
+        while {[llength $queue] > 0} {
+            set current [lindex $queue 0]
+            set queue [lrange $queue 1 end]
+            foreach buffer [tree_buffers_of $current] {
+                set below [[$buffer getFirstOutput] getNet]
+                if {[llength [sinks_of $below]]} {
+                    lappend leaves $below
+                }
+                lappend queue $below
+            }
+        }
+        if {![llength $leaves]} {
+            continue
+        }
+        foreach iterm $sinks {
+            lassign [$iterm getAvgXY] found x y
+            set best {}
+            set best_distance {}
+            foreach leaf $leaves {
+                lassign [[$leaf getFirstOutput] getAvgXY] found dx dy
+                set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+                if {$best eq {} || $distance < $best_distance} {
+                    set best $leaf
+                    set best_distance $distance
+                }
+            }
+            $iterm disconnect
+            $iterm connect $best
+            incr moved
+            puts [format "branch sink %s moved from %s to leaf %s, %.1f um from its driver" \
+                [[$iterm getInst] getName] [$net getName] [$best getName] \
+                [expr {double($best_distance) / $::dbu}]]
+        }
+    }
+    return $moved
+}
+set moved 0
+foreach root [list $clock_net [[$block findBTerm pclk] getNet]] {
+    incr moved [rehang_branch_sinks $root]
+}
+puts "branch sinks moved to leaves: $moved"
+
 # Each SRAM gets a buffer of the register tree's leaf size beside its clock pin, driven from the net
 # that feeds the leaf buffer nearest the pin. It is thus clocked one leaf buffer after that net,
 # like the flip-flops, and adds no load to a leaf. Leaves behind a clock gate do not qualify,
@@ -110,13 +184,14 @@ foreach iterm $sram_pins {
 
 # LEAF NETS
 # The tree builder bounds a leaf region in sinks, not in size: pclk's 55 flip-flops over 22 x 157 um
-# got leaves 79 um tall, with 108 ps of clock slew at SS on r07's placed top. As in the bank, each
-# leaf buffer moves to the centre of its sinks, and a leaf spanning more than 40 um is split among
-# copies of its buffer.
-source flow/scripts/clock_leaves.tcl
+# got leaves 79 um tall, with 108 ps of clock slew at SS on r07's placed top. Each leaf buffer moves
+# to the centre of its sinks, and a leaf spanning more than 30 um (width plus height) is split among
+# copies of its buffer. With the bank's 40 um, r10's routed leaf clkbuf_leaf_8_clk_regs spanned
+# 37 um, its driver was legalized 10 um off the centre, and its far flip-flops saw 91.6 ps of clock
+# slew at TT, against 60 ps.
 set split 0
 foreach root [list $clock_net [[$block findBTerm pclk] getNet]] {
-    incr split [split_leaves $root 40 clkbuf_split_[$root getName]]
+    incr split [split_leaves $root 30 clkbuf_split_[$root getName]]
 }
 puts "leaf nets split: $split"
 
@@ -243,6 +318,85 @@ while {[mean_arrival $flop_clock_pins] < [balance_target] - 10.0 && $pads < 40} 
 detailed_placement
 estimate_parasitics -placement
 
+# EARLY LEAVES
+# A leaf whose registers are clocked well before the others gets delay buffers ahead of its driver.
+# In run r10 the pclk tree builder's H-tree hung the eleven APB registers in the north strip on a
+# branch from the south, behind a 130 um wire, while three other leaves sat beside the pin: pclk's
+# registers spread over 97.1 ps of the 100 ps allowed. The clk leaves are held to the mean of the
+# registers, which the padding above brought to the banks' own, and pclk's to its latest leaf. A
+# leaf more than 40 ps before its target gets one BUFx4 a round, for at most four rounds, until
+# it is within 25 ps.
+proc leaf_arrivals {root} {
+    set leaves {}
+    foreach net [clock_nets $root 1] {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            continue
+        }
+        set pins {}
+        foreach iterm [sinks_of $net] {
+            if {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+                lappend pins [get_pins [[$iterm getInst] getName]/CLK]
+            }
+        }
+        if {[llength $pins]} {
+            lappend leaves [list [$driver getInst] [mean_arrival $pins] [llength $pins]]
+        }
+    }
+    return $leaves
+}
+proc pad_early_leaves {root target_of} {
+    set pads 0
+    for {set round 0} {$round < 4} {incr round} {
+        set leaves [leaf_arrivals $root]
+        set target [$target_of $leaves]
+        set padded 0
+        foreach leaf $leaves {
+            lassign $leaf inst arrival count
+            set early [expr {$arrival < $target - 40.0}]
+            set short [expr {[dict exists $::leaf_padded [$inst getName]] && $arrival < $target - 25.0}]
+            if {!$early && !$short} {
+                continue
+            }
+            lassign [[$inst findITerm A] getAvgXY] found x y
+            insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -load_pins [list [get_pins [$inst getName]/A]] \
+                -buffer_name clk_leafpad_$::leaf_pads -net_name clk_leafpad_net_$::leaf_pads \
+                -location [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]]
+            dict incr ::leaf_padded [$inst getName]
+            incr ::leaf_pads
+            incr padded
+            puts [format "round %d: leaf %s (%d registers) at %.1f ps, target %.1f ps" $round \
+                [$inst getName] $count $arrival $target]
+        }
+        incr pads $padded
+        if {!$padded} {
+            break
+        }
+        estimate_parasitics -placement
+    }
+    return $pads
+}
+proc register_mean {leaves} {
+    set sum 0.0
+    set count 0
+    foreach leaf $leaves {
+        lassign $leaf inst arrival registers
+        set sum [expr {$sum + $arrival * $registers}]
+        incr count $registers
+    }
+    return [expr {$sum / $count}]
+}
+proc latest_leaf {leaves} {
+    return [tcl::mathfunc::max {*}[lmap leaf $leaves {lindex $leaf 1}]]
+}
+set leaf_pads 0
+set leaf_padded [dict create]
+set clk_leaf_pads [pad_early_leaves $clock_net register_mean]
+set pclk_leaf_pads [pad_early_leaves [[$block findBTerm pclk] getNet] latest_leaf]
+puts "early leaves padded: clk $clk_leaf_pads buffers, pclk $pclk_leaf_pads buffers"
+detailed_placement
+estimate_parasitics -placement
+
 set file [open $reports/cts_clock.rpt w]
 puts $file [format "bank_pin_arrival_ps %.1f" [mean_arrival $bank_clock_pins]]
 puts $file [format "bank_insertion_ps %.1f (%.1f to %.1f)" $bank_insertion $bank_insertion_min \
@@ -250,6 +404,12 @@ puts $file [format "bank_insertion_ps %.1f (%.1f to %.1f)" $bank_insertion $bank
 puts $file [format "target_ps %.1f" [balance_target]]
 puts $file [format "flop_mean_arrival_ps %.1f" [mean_arrival $flop_clock_pins]]
 puts $file "pad_buffers $pads"
+puts $file "leaf_pad_buffers clk $clk_leaf_pads pclk $pclk_leaf_pads"
+foreach root [list $clock_net [[$block findBTerm pclk] getNet]] {
+    set arrivals [lmap leaf [leaf_arrivals $root] {lindex $leaf 1}]
+    puts $file [format "%s_leaf_mean_arrival_ps min %.1f max %.1f over %d leaves" [$root getName] \
+        [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [llength $arrivals]]
+}
 foreach pin $bank_clock_pins {
     puts $file [format "%-12s %.1f" [get_full_name $pin] [get_property $pin arrival_max_rise]]
 }

@@ -57,6 +57,13 @@ At the top the tool also proved four mutants equivalent and set three aside by r
 drawing others in their place. Top 20 survived in the first record of these checks, and the tool now sets
 it aside by rule. Top 35 is a new draw on the same line as top 29.
 
+The nest reset now enters the ``pclk`` domain from its synchronizer's third stage, not from the test-mode
+bypass (commit 534c9f5). On that RTL the top's checks ran again, with ``--only lock,design,bench,coverage``
+and ``--only mutants``: the bench passes (sweep 512 cycles, hit latency 6, issue 100%), coverage is 99.8%
+of lines and 98.7% of branches, and both mutant items pass with the same survivors, 5, 6, 29, 35 and 92.
+Top 92's argument below holds unchanged, since in functional operation the bypass is off and the first
+stage samples the same third stage as before.
+
 The bench cannot answer a survivor with an assertion on internal state, because the design check fails on
 any reference from the bench into ``dut`` (item ``bench/inside``). A survivor can therefore be caught only
 at a port, and none of those below changes a port. Each is argued equivalent under the specified clocks.

@@ -195,6 +195,84 @@ foreach root [list $clock_net [[$block findBTerm pclk] getNet]] {
 }
 puts "leaf nets split: $split"
 
+# LONG BRANCHES
+# Above the leaves the tree builder places its buffers on an H-tree's points, not among their loads:
+# in run r11's first tree clkbuf_4_1_0_clk_regs drove its leaf buffers over 116 um, and the leaves at
+# its far end, in the north-west corner, were clocked 112 ps after it, against 40 ps for a leaf of a
+# short branch, 60 registers 57 to 66 ps after the registers' mean of 513.6 ps. Split at 70 um on that
+# tree, the registers clocked at 560 ps or later fell from 84 to 11 in the placement estimate. A branch net whose buffer loads span more than span_um (width plus height)
+# is split among copies of its driver, on the same input net, each at the centre of its share. Only
+# the tree builder's own buffers (clkbuf_*) count, not the banks' trunk, and dummy loads stay put.
+proc split_branches {root span_um prefix} {
+    set span [expr {$span_um * $::dbu}]
+    set split 0
+    foreach net [clock_nets $root 0] {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} {
+            continue
+        }
+        set registers 0
+        foreach iterm [sinks_of $net] {
+            if {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+                incr registers
+            }
+        }
+        if {$registers} {
+            continue
+        }
+        set points {}
+        foreach buffer [tree_buffers_of $net] {
+            lassign [[$buffer findITerm A] getAvgXY] found x y
+            lappend points [list $x $y [$buffer findITerm A]]
+        }
+        if {[llength $points] < 2} {
+            continue
+        }
+        set xs [lsort -integer [lmap point $points {lindex $point 0}]]
+        set ys [lsort -integer [lmap point $points {lindex $point 1}]]
+        set width [expr {[lindex $xs end] - [lindex $xs 0]}]
+        set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+        set count [expr {min([llength $points], int(ceil(double($width + $height) / $span)))}]
+        if {$count < 2} {
+            continue
+        }
+        set axis [expr {$width >= $height ? 0 : 1}]
+        set points [lsort -integer -index $axis $points]
+        set size [expr {int(ceil(double([llength $points]) / $count))}]
+        set buffer [$driver getInst]
+        set input [[$buffer findITerm A] getNet]
+        for {set first 0} {$first < [llength $points]} {incr first $size} {
+            set group [lrange $points $first [expr {$first + $size - 1}]]
+            if {$first == 0} {
+                set target $buffer
+            } else {
+                incr split
+                set target [odb::dbInst_create $::block [$buffer getMaster] ${prefix}_$split]
+                set output [odb::dbNet_create $::block ${prefix}_net_$split]
+                $output setSigType CLOCK
+                [$target findITerm A] connect $input
+                [$target findITerm Y] connect $output
+                foreach point $group {
+                    [lindex $point 2] disconnect
+                    [lindex $point 2] connect $output
+                }
+            }
+            set x [expr {round([tcl::mathop::+ {*}[lmap point $group {lindex $point 0}]] / double([llength $group]))}]
+            set y [expr {round([tcl::mathop::+ {*}[lmap point $group {lindex $point 1}]] / double([llength $group]))}]
+            place_near $target $x $y
+            puts [format "branch %s: %d loads over %.1f um, share of %d at %.1f, %.1f" [$net getName] \
+                [llength $points] [expr {double($width + $height) / $::dbu}] [llength $group] \
+                [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]]
+        }
+    }
+    return $split
+}
+set split 0
+foreach root [list $clock_net [[$block findBTerm pclk] getNet]] {
+    incr split [split_branches $root 70 clkbuf_branch_[$root getName]]
+}
+puts "branch nets split: $split"
+
 # CLOCK GATES
 # Each gate's subtree root stood at the centre of its flip-flops, far from the gate: on r08's global
 # route the ICGx1 of the table caches' entry clock drove 18 fF, with 283 ps of slew and 138 ps of

@@ -50,11 +50,15 @@ foreach inst [$block getInsts] {
 # in run r10 the 27 pins left over the limit after the reroute were all on such nets: single
 # loads 130 to 200 um from their drivers, between the central channel and the north strip,
 # routed on M2 and M3 (46 and 36 ohm per um, against the estimate's 32). A BUFx16f drove one of
-# them over 70 um of M2 and 127 um of M3 up the vertical channel, and its load saw 481 ps. Wires
-# are therefore cut at 100 um, and slew is repaired to 20% below the limit.
+# them over 70 um of M2 and 127 um of M3 up the vertical channel, and its load saw 481 ps. The nets
+# that repair changes are therefore estimated with M2's resistance and capacitance per um, as if
+# routed on it all the way, and slew is repaired to 20% below the limit. Cutting every wire at
+# 100 um instead would have buffered 1,387 nets of r10's top, most of them fast on M7, where the
+# flat timing had 0.1 ps to spare.
+set_wire_rc -signal -resistance 4.62311E-02 -capacitance 1.84542E-01
 global_route -start_incremental -allow_congestion -congestion_iterations 15
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design -max_wire_length 100 -slew_margin 20 -cap_margin 5 -max_utilization 85
+repair_design -slew_margin 20 -cap_margin 5 -max_utilization 85
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin 10 -repair_tns 100 -max_iterations 300 -max_utilization 85 \
     -skip_buffer_removal -verbose

@@ -96,10 +96,11 @@ from = ["u_apb_regs.response_data"]
 reason = "read response held stable while its acknowledge crosses"
 
 # The synchronized nest reset enters the APB domain through a synchronizer of its own, so that APB
-# accesses wait while the nest domain is in reset.
+# accesses wait while the nest domain is in reset. It starts at the nest synchronizer's third stage,
+# which synthesis names after its output net, nest_synced_n.
 [[crossing]]
 scheme = "reset"
-from = ["u_nest_reset.stage3"]
+from = ["nest_synced_n"]
 modes = ["func"]
 reason = "synchronized nest reset, brought into the APB domain by its own three flip-flops"
 

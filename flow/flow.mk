@@ -275,6 +275,13 @@ $(2)/route_repair.stamp: $(2)/route.odb FORCE | $(2)/logs
 $(2)/route_repair.odb: $(2)/route_repair.stamp
 	$$(call run,$$($(3)_ENV) $$($(3)_LATE_VIEWS) $$(LATE_SETTINGS),route_repair,$$(OPENROAD_RUN) $(SCRIPTS)/route_repair.tcl)
 
+# Then the last misses, on the repaired database, with only the nets that the edits touch routed
+# again. The route repair's last router markers name nets to route again too.
+$(2)/route_eco.stamp: $(2)/route_repair.odb FORCE | $(2)/logs
+	$$(call stamp,$$< $(2)/reports/route_repair_drc.rpt $$($(3)_LATE_DEPS) flow/sdc/$(1).sdc $(SCRIPTS)/load.tcl $(SCRIPTS)/route_eco.tcl $(SCRIPTS)/eco_figures.tcl $(SCRIPTS)/clock_leaves.tcl $(SCRIPTS)/violations.tcl $(SCRIPTS)/routing_layers.tcl,$$($(3)_COMMON) $$($(3)_LATE_VIEWS) $$(FLOW_SETTINGS) $$(LATE_SETTINGS) $$(LAYOUT_THREADS))
+$(2)/route_eco.odb: $(2)/route_eco.stamp
+	$$(call run,$$($(3)_ENV) $$($(3)_LATE_VIEWS) $$(LATE_SETTINGS),route_eco,$$(OPENROAD_RUN) $(SCRIPTS)/route_eco.tcl)
+
 $(2)/final.stamp: $(2)/$($(3)_FINAL_SOURCE).odb FORCE | $(2)/logs
 	$$(call stamp,$$< $$($(3)_LATE_DEPS) flow/sdc/$(1).sdc $(SCRIPTS)/load.tcl $(SCRIPTS)/final.tcl,$$($(3)_COMMON) $$($(3)_LATE_VIEWS) $$(FLOW_SETTINGS) $$(LATE_SETTINGS) FINAL_SOURCE=$($(3)_FINAL_SOURCE) $$(LAYOUT_THREADS))
 $(2)/final.odb: $(2)/final.stamp
@@ -354,6 +361,7 @@ top-global-route: $(TOP_DIR)/global_route.odb
 top-route: $(TOP_DIR)/route.odb
 top-eco: $(TOP_DIR)/eco.odb
 top-route-repair: $(TOP_DIR)/route_repair.odb
+top-route-eco: $(TOP_DIR)/route_eco.odb
 top-final: $(TOP_DIR)/final.odb $(TOP_DIR)/final.gds $(TOP_DIR)/final.png
 top-abstract: $(TOP_FINAL_VIEWS)
 top: top-final
@@ -365,4 +373,4 @@ FORCE:
 
 .PHONY: FORCE bank-synth bank-floorplan bank-pdn bank-global-place bank-place bank-cts bank-global-route \
   bank-route bank-eco bank-final bank-abstract bank-early-views bank top-synth top-floorplan top-pdn top-global-place top-place \
-  top-cts top-global-route top-route top-eco top-route-repair top-final top-abstract top flow-clean
+  top-cts top-global-route top-route top-eco top-route-repair top-route-eco top-final top-abstract top flow-clean

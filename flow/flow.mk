@@ -305,9 +305,10 @@ $(2)/final.png: $(2)/final.odb $(SCRIPTS)/image.tcl
 endef
 
 # The final database is the ECO's. The routed top had 121 pins over the slew limit, which flavour
-# swaps cannot mend, so its ECO repairs with new cells and routes the changed nets again.
+# swaps cannot mend, so its route repair adds cells and routes the top again, and its route ECO
+# then mends the clock outliers and the slew that the new routes left.
 BANK_FINAL_SOURCE ?= eco
-TOP_FINAL_SOURCE ?= route_repair
+TOP_FINAL_SOURCE ?= route_eco
 
 BANK_MACRO_LEFS = $(SRAM_LEFS)
 TOP_MACRO_LEFS = $(SRAM_LEFS) $(BANK_DIR)/abstract/$(BANK).lef

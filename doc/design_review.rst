@@ -76,9 +76,9 @@ First review
      - The bank side gets 122 ps at each port and a 30 ps input hold from the top, the top side the rest
        (800 ps); the flat timing script checks the sum.
      - the constraints of both levels; ``make flat-timing`` over both routed netlists and SPEFs, which in
-       run r04 missed by 327.7 ps bank to top and 205.2 ps top to bank; in run r10 func passes at SS
-       (top to bank +63.7 ps, bank to top +30.3 ps) and at FF (hold +30.2 ps and +14.4 ps), and shift
-       fails on a reset constraint (listed open)
+       run r04 missed by 327.7 ps bank to top and 205.2 ps top to bank; in run r11 func passes at SS
+       (top to bank +40.3 ps, bank to top +3.0 ps) and at FF (hold +37.1 ps and +49.9 ps), and shift
+       passes at SS and FF
    * - SRAM power counted twice, which would size the grid for about twice the macro current.
      - medium
      - Only 0.2 mW is added to each 256x128 and 64x256 instance.

@@ -7,11 +7,12 @@ partition ``tlb_bank``, the top-level logic and three further SRAMs, 23 SRAM mac
 at its ports is specified in the *Sibuyan-TLB interface* document, and the floorplan, clocks and budgets are
 derived in the *Sibuyan-TLB design plan*. Figures below name the run in ``runs/`` that produced them.
 
-The bank is signed off. The sign-off command gave SIGNOFF PASS on it in runs r06 and r09, and again in
-run r10 with its power counted over the peak workload's three batches. The top level is **not signed
-off**. In run r10 it was routed on the signed-off bank, repaired after routing, routed again in full and
-given a whole sign-off run. That run gave SIGNOFF OPEN, with 26 checks passed and three open (slack,
-clocks and electrical), which are listed in the last section.
+The bank is signed off. The sign-off command gave SIGNOFF PASS on it in runs r06 and r09, again in
+run r10 with its power counted over the peak workload's three batches, and in run r11 with the release
+bars on the same layout. The top level is **not signed off**. In run r11 it was rebuilt from synthesis
+with the nest reset's crossing fixed, a reworked clock tree, a repair after routing and an ECO after
+that, and given a whole sign-off run. That run gave SIGNOFF OPEN, with 28 checks passed and one
+open, electrical (five pins over the slew limit), which is listed in the last section.
 
 Outline and pins
 ----------------
@@ -103,32 +104,33 @@ APB reset           ``presetn``                             pclk   0, bounded
 - In shift both clocks run at 10 ns. The functional ports keep the delays above, and the scan ports and
   both reset pins get half their clock's period, 5,000 ps, with a minimum of 0.
 
-In the sign-off of run r10 the mean arrival of ``clk`` at the 586 port registers was 391.7 ps at SS,
-305.5 ps at TT and 258.4 ps at FF. Sign-off also holds each port register within 47.6 ps of that mean.
-One register misses it (see `Open items`_).
+In the sign-off of run r11 the mean arrival of ``clk`` at the 586 port registers was 440.1 ps at SS,
+350.7 ps at TT and 302.4 ps at FF. Sign-off holds each port register within 47.6 ps of that mean, and
+the farthest lies 27.1 ps from it at SS.
 
-The routed top of run r10 meets setup and hold in functional mode at every corner, on its own and flat
+The routed top of run r11 meets setup and hold in both modes at every corner in sign-off, and flat
 across the hierarchy with the four banks' netlists:
 
 =======================================  ===========  ==========  ==========
-check, functional mode (run r10)         setup at SS  hold at SS  hold at FF
+check, functional mode (run r11)         setup at SS  hold at SS  hold at FF
 =======================================  ===========  ==========  ==========
-top, the flow's own timing               +3.9 ps      +33.4 ps    +5.6 ps
-top, sign-off                            +12.5 ps     +33.4 ps    +5.6 ps
+top, the flow's own timing               -24.2 ps     +40.6 ps    +13.9 ps
+top, sign-off                            +8.6 ps      +40.6 ps    +12.8 ps
 flat, every path                         +0.1 ps      +20.9 ps    +4.5 ps
-flat, top to bank                        +63.7 ps     +57.1 ps    +30.2 ps
-flat, bank to top                        +30.3 ps     +47.1 ps    +14.4 ps
+flat, top to bank                        +40.3 ps     +74.2 ps    +37.1 ps
+flat, bank to top                        +3.0 ps      +103.8 ps   +49.9 ps
 =======================================  ===========  ==========  ==========
 
-In shift, sign-off and the flat timing both fail on one path, from ``rst_n`` to the nest reset's
-synchronizer in the APB domain, by 5,125.2 ps at SS and 4,711.2 ps at FF in the flat timing.
-``test_mode`` bypasses the nest reset's own synchronizer, so ``rst_n`` reaches
-``u_nest_reset_sync.first_stage`` through the shift reset network. The pin carries the tester's
-half-period input delay of 5,000 ps on ``clk``, and the 952 ps bound on crossings from ``clk`` to
-``pclk`` counts that delay. With the window added to the bound, tried on the r10 layout, the path still
-misses by 122 ps, since the reset network's buffer tree lies between the pin and the synchronizer, and
-the sign-off constraint check allows no bound above the 952 ps period. The open fix is in where the
-synchronizer takes the reset.
+Sign-off decides. The flow's own final timing reads 32.8 ps less setup than sign-off on the same path
+(``u_bank0/bank_rsp_valid`` into ``core_rsp_multi``), and that difference was not traced. The flat
+timing's worst setup and hold paths lie inside a bank. The bank-to-top setup margin of 3.0 ps is
+small.
+
+In shift, sign-off and the flat timing pass too (flat setup +351.9 ps at SS, hold +4.5 ps at FF, run
+r11). Up to run r10 one shift path failed by 5.1 ns: the test-mode bypass handed ``rst_n``, with the
+tester's 5 ns window, through the nest reset network to the APB domain's synchronizer of the nest
+reset, under the 952 ps crossing bound. That synchronizer now takes the nest synchronizer's third
+stage, not the bypass, so the crossing starts at a register in every mode.
 
 Clock insertion
 ---------------
@@ -147,24 +149,23 @@ spread inside a bank                        60 ps
 margin                                      45 ps
 ==========================================  ==========
 
-Measured arrivals at the slow corner (``make clock-insertion``, run r10, on the routed and extracted top
+Measured arrivals at the slow corner (``make clock-insertion``, run r11, on the routed and extracted top
 and the signed-off bank):
 
 ======================================  ==========  ==========  ==========  ======
 scope                                   earliest    latest      spread      result
 ======================================  ==========  ==========  ==========  ======
 bank, from its clock pin                249.1 ps    287.7 ps    38.5 ps     pass
-top, ``clk`` pin to the bank pins       135.1 ps    143.4 ps    8.3 ps      pass
-flat, ``clk`` pin to all 20,998 sinks   314.2 ps    477.7 ps    163.5 ps    fail
-flat, ``pclk`` pin to its 55 sinks      177.5 ps    274.6 ps    97.1 ps     pass
+top, ``clk`` pin to the bank pins       173.2 ps    179.4 ps    6.2 ps      pass
+flat, ``clk`` pin to all 20,998 sinks   409.4 ps    499.7 ps    90.3 ps     pass
+flat, ``pclk`` pin to its 55 sinks      192.9 ps    239.5 ps    46.6 ps     pass
 ======================================  ==========  ==========  ==========  ======
 
-Every sink is within the 595 ps limit, and the flat skew is the miss. Both ends of it are top
-flip-flops. The earliest is the port register ``u_request_issue.entry[0]``, which the tree builder hung on
-a branch of the port clock gate's subtree. The latest are six flip-flops of ``tc_rsp_entry`` and
-``tc_req_entry`` on one leaf buffer, ``clkbuf_leaf_8_clk_regs``, with ``tc_rsp_entry[98]`` at 477.7 ps.
-Every other flip-flop lies within 357.1 to 453.6 ps. Until the skew is closed, the figure to balance to
-is the plan's, 595 ps with 100 ps of skew.
+Every sink is within the 595 ps limit and the skew within 100 ps. The top's flip-flops have a mean of
+444.6 ps and the banks' 441.3 ps. That balance rests partly on one route: the register tree's root
+wire, 150 um over ``u_bank0``, came out 40 ps faster in the last full route than in the one before, when
+the top's flip-flops were 49 ps later than the banks' and the flat skew was 120.5 ps (run r11,
+``runs/r11-top-closure.rst``). The core and L2 can balance to 409.4 to 499.7 ps at SS.
 
 Resets
 ------
@@ -204,7 +205,8 @@ The ports behave as follows (*Sibuyan-TLB interface*, section Resets).
      - Low while in reset. An access in the first cycle after release completes normally.
 
 With ``test_mode`` high the synchronizers are bypassed, and both resets are driven straight from the
-pins. The testbench covers each reset alone in mid-traffic, with an access in the first cycle after
+pins; the APB side still takes the nest reset through its own synchronizer from the nest synchronizer's
+third stage. The testbench covers each reset alone in mid-traffic, with an access in the first cycle after
 release (``test=nest_reset``, ``test=apb_reset``).
 
 Scan and test mode
@@ -359,42 +361,35 @@ file                                   ``build/handoff/tlb_bank/``             `
 Each level has one SPEF, not one a corner. The ASAP7 kit has a single extraction model, so the final
 stage extracts once, and the one ``final.spef`` serves the slow, typical and fast corners alike.
 
-``make handoff`` was run for both levels in run r10, so the views of both now exist. The top's come from
-its final database of that run, which is not signed off, and its ``shift.sdc`` carries the reset bound
-that fails in shift (see `Port timing`_).
+``make handoff`` was run for both levels: the bank's views in run r10, the top's in run r11 from its final
+database, which is not signed off (see `Open items`_).
 
 Open items
 ----------
 
-The top level is not signed off. Its sign-off in run r10 ended with this line::
+The top level is not signed off. Its sign-off in run r11 ended with this line::
 
-    SIGNOFF OPEN sibuyan_tlb (not signed off): 26 passed; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF OPEN sibuyan_tlb (not signed off): 28 passed; open: electrical; not applicable: frozen, antenna, rebuilt, faults, record
 
-The items below stand in ``signoff/pending``, each with the figure and the run that measured it.
+The item below stands in ``signoff/pending``, with its figure and the run that measured it.
 
 =========================  ===========================================================================
 item                       figure, run and state
 =========================  ===========================================================================
-top slack                  Shift mode only. ``rst_n`` to ``u_nest_reset_sync.first_stage`` misses by
-                           5.12 ns at SS, 4.85 ns at TT and 4.70 ns at FF (run r10), for the cause
-                           described in `Port timing`_. Functional setup and hold pass
-                           at SS, TT and FF.
-top clocks                 The port register ``u_request_issue.entry[0]`` is clocked 80.7 ps before the
-                           port registers' mean at SS, against 47.6 ps. Seven flip-flops see up to
-                           91.6 ps of clock slew at TT, against 60 ps, and six of them
-                           (``tc_req_entry``, ``tc_rsp_entry``) hang on ``clkbuf_leaf_8_clk_regs``
-                           (run r10).
-top electrical             27 pins over the 320 ps slew limit at SS, worst ``place8449/A`` at 481 ps,
-                           and 24 at TT and 22 at FF (run r10). These remain after the repair after
-                           routing, which counted 7 on placement estimates before the full reroute.
-clock insertion            Flat skew 163.5 ps against 100 ps, from ``u_request_issue.entry[0]`` at
-                           314.2 ps to ``tc_rsp_entry[98]`` at 477.7 ps (run r10). The bank and top
-                           scopes pass, and the latest sink is within 595 ps.
-flat timing                Shift fails at -5,125.2 ps at SS and -4,711.2 ps at FF on the same ``rst_n``
-                           path as the top slack (run r10). Functional mode passes at SS and FF.
+top electrical             5 pins over the 320 ps slew limit at SS, worst ``place8535/A`` at 385.9 ps,
+                           3 at TT and 2 at FF (run r11). Three are ``bank_batch_value`` nets from a
+                           BUFx3 in the north strip to an inverter in the central channel 125 um south,
+                           two are bank response nets from a BUFx16f in the central channel to a buffer
+                           155 to 178 um away; all run on M2 and M3. The repair after routing and the
+                           ECO after it each route the whole top again, and each new route leaves a
+                           few long nets slower than the repair's estimate.
 =========================  ===========================================================================
 
-Run r10 closed every other item that the routed top of run r04 had left open. The top's netlist has one
+Run r11 closed the other items that run r10 had left open: the shift-mode reset path, the port register
+clocked 80.7 ps early, the clock slew of seven flip-flops, the flat clock skew and the flat timing in
+shift.
+
+Run r10 had closed every other item that the routed top of run r04 had left open. The top's netlist has one
 driver on each ``scan_out`` net, LVS finds no short at the bank edges, DRC passes, no signal is routed on
 M8, the static drop of each rail is within the top's 1.8%, the check of the levels passes on the
 signed-off bank, and the top's scan flush passes. Note that the sign-off DRC deck ran on 245 of the die's

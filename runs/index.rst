@@ -11,7 +11,9 @@ top's figures are its global route's before repair, since it was not routed. In 
 are again its global route's before repair, and in r09 they are the flow's own at the end of the
 global-route stage of its last repair attempt. In r10 the bank row is its whole sign-off run again on
 r09's layout, with the power taken over the workload's three batches, and the top's figures are its
-sign-off run's in func (WNS at SS, hold at FF), with the overflow of its global-route stage.
+sign-off run's in func (WNS at SS, hold at FF), with the overflow of its global-route stage. In r11
+the bank row is its whole sign-off run with the release bars on the same layout, and the top's figures
+are read as in r10.
 
 .. list-table::
    :header-rows: 1
@@ -195,4 +197,24 @@ sign-off run's in func (WNS at SS, hold at FF), with the overflow of its global-
      - 6
      - 0 (router), sign-off DRC passes
      - 45,869
+     - 359.80 x 332.64
+   * - r11
+     - tlb_bank
+     - whole sign-off with the release bars on r09's layout, SIGNOFF PASS
+     - +0.08 (sign-off)
+     - 0
+     - +4.5
+     - 0
+     - 0
+     - 29,020
+     - 173.34 x 115.56
+   * - r11
+     - sibuyan_tlb
+     - rebuilt from synthesis, route repair, route ECO, sign-off OPEN (electrical)
+     - +8.6 (sign-off, func)
+     - 0 (func)
+     - +12.8 (FF)
+     - 17
+     - 0 (router), sign-off DRC passes
+     - 45,226
      - 359.80 x 332.64

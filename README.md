@@ -7,7 +7,7 @@ broadcasts, holding each sync acknowledge until no walk can still fill a stale t
 one hardened bank partition, `tlb_bank`, placed four times under the top level `sibuyan_tlb`, with 23 SRAM
 macros in all.
 
-![routed top with its four banks, run r10](runs/sibuyan_tlb_final.png)
+![routed top with its four banks, run r11](runs/sibuyan_tlb_final.png)
 
 The specification is in `doc/`: `interface.rst` (ports, operations, encodings, ordering, registers and
 resets), `plan.rst` (units, partition boundary, clocks, floorplan and budgets), `design_review.rst` and
@@ -17,57 +17,74 @@ records are in `runs/`.
 ## Status
 
 The block is **not signed off**. The bank partition `tlb_bank` is signed off, and the top level
-`sibuyan_tlb` is routed but leaves three sign-off classes open.
+`sibuyan_tlb` is routed and leaves one sign-off class open, electrical.
 
-- `tlb_bank`: SIGNOFF PASS in run r10 (`runs/r10-signoff-tlb_bank.txt`), the whole sign-off run on the
-  layout that run r09 rebuilt from RTL, now with the power and static drop taken over the workload's
-  three batches alone. It passed in runs r06 and r09 too. Setup is met at SS by 0.08 ps, so the bank has
-  no setup margin left.
-- `sibuyan_tlb`: routed in run r10 for the first time since run r04, with an ECO after routing
-  (`runs/r10-top-closure.rst`). Its sign-off run (`runs/r10-signoff-sibuyan_tlb.txt`) gives
-  SIGNOFF OPEN, 26 checks passed and three open. LVS, routing, the grid, static drop, power and functional setup and hold at SS, TT and FF
-  pass. Open are 27 pins over the slew limit, one shift-mode reset path that misses by 5.1 ns, because
-  its crossing bound counts the tester's window and the reset network lies before the synchronizer, and the clocks of one port register (80.7 ps from the port registers' mean against
-  47.6 ps) and of seven flops (91.6 ps of clock slew at TT against 60 ps).
-- Flat timing across the hierarchy passes in func at SS and FF, and fails in shift on the same reset
-  path. `make clock-insertion` fails the flat skew, 163.5 ps against 100 ps, on the same port register
-  and six of the seven flops; every other flop lies within 96.5 ps. The scan flush passes at both levels.
+- `tlb_bank`: SIGNOFF PASS, in run r11 with the release bars (`signoff run --release`,
+  `runs/r11-signoff-tlb_bank.txt`) on the layout that run r09 rebuilt from RTL, as in runs r06, r09 and
+  r10. Setup is met at SS by 0.08 ps, so the bank has no setup margin left.
+- `sibuyan_tlb`: rebuilt in run r11 from synthesis (`runs/r11-top-closure.rst`), with the nest reset's
+  crossing into the APB domain taken from a register, a reworked clock tree, a repair after routing
+  and an ECO after that. Its sign-off run (`runs/r11-signoff-sibuyan_tlb.txt`) gives SIGNOFF OPEN,
+  28 checks passed and electrical open: 5 pins over the 320 ps slew limit at SS, worst 385.9 ps,
+  on nets 125 to 180 um long routed on M2 and M3. Slack in both modes at SS, TT and FF, the clocks,
+  routing, DRC, LVS, the grid, static drop and power pass.
+- Flat timing across the hierarchy passes in both modes at SS and FF, and `make clock-insertion` passes
+  (flat 409.4 to 499.7 ps at SS, skew 90.3 ps). The scan flush passes at both levels.
 
 `signoff/pending` lists each open item with its figure and cause. The bank's clock-tree stage keeps its
 own copy of the gate-subtree placement that the top's stage takes from `flow/scripts/clock_leaves.tcl`,
 so that the signed-off bank's tree is not rebuilt for a change of text alone. For the same reason the
 top's route repair (`flow/scripts/route_repair.tcl`) repeats the figure report of the bank's ECO
-(`flow/scripts/eco.tcl`) rather than sharing it.
+(`flow/scripts/eco.tcl`) rather than sharing it; the top's route ECO takes it from
+`flow/scripts/eco_figures.tcl`. The leaf split in `clock_leaves.tcl` counts the tree builder's dummy
+loads among a leaf's sinks, which in run r11 paired a pclk register with a dummy load 142 um away; the
+top's route ECO mends that leaf, and the procedure is left as it is for the same reason.
+
+Known weaknesses, each recorded in `runs/r11-top-closure.rst`:
+- The top's clock balance with the banks rests partly on one route, the register tree's root wire over
+  `u_bank0`, since the tree stage estimates the trunk to the bank pins 66 to 83 ps slower than it routes.
+- The flow's own final timing reads 32.8 ps less setup than sign-off on the top's worst path; the
+  difference was not traced.
+- The repair after routing and the route ECO each route every net again, because the detailed router
+  cannot route only the changed nets, and each new route leaves a few long nets slower than estimated.
+- The bank-to-top setup margin in flat timing is 3.0 ps.
+- Repeated code that `duplicates` lists: the route ECO repeats the route repair's legalization and
+  reroute block, and its own register search has two loops of one shape; the top's branch split repeats
+  the grouping of the leaf split in `clock_leaves.tcl` (and of the bank's copy in `cts.tcl`); and
+  `eco_figures.tcl` repeats the figure procedure of `eco.tcl` and `route_repair.tcl`. Sharing them would
+  change the stamped inputs of the signed-off bank's stages or of the top's finished ones, so they
+  stay until those stages are rebuilt for another reason.
 
 RTL freeze: the RTL and the SRAM models are frozen at commit `42d25cc`, with `BATCH_DEPTH` 4. From here
 on an RTL change needs a reason from a report, a review or a failing test, written in its commit
-message.
+message. One has been made since: commit `534c9f5` takes the nest reset into the APB domain from its
+synchronizer's third stage, for the shift-mode slack miss of run r10's sign-off.
 
 ## Targets and results
 
-Figures name the run in `runs/` that produced them; `runs/index.rst` has the table of runs. Run r10's
-top was built at commit `97dceaf` and signed off on the bank layout of run r09 (commit `d007f42`), whose
-sign-off was repeated in r10 at commit `124bbf5`.
+Figures name the run in `runs/` that produced them; `runs/index.rst` has the table of runs. Run r11's
+top was built at commit `8e1c1fb` on the bank layout of run r09 (commit `d007f42`), whose sign-off was
+repeated in r10 at commit `124bbf5` and with the release bars in r11.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| clock | 952 ps (1.05 GHz) at SS, 0.63 V, 100 C | bank: sign-off +0.08 ps; top: sign-off func +12.5 ps at SS, shift -5.1 ns on one reset path; flat across the hierarchy func +0.1 ps at SS | r10 (bank layout of r09) |
-| hold at FF | met | bank +4.5 ps at FF, +18.9 ps in shift; top sign-off +5.6 ps at FF; flat +4.5 ps at FF | r10 |
+| clock | 952 ps (1.05 GHz) at SS, 0.63 V, 100 C | bank: sign-off +0.08 ps; top: sign-off +8.6 ps at SS, both modes; flat across the hierarchy +0.1 ps at SS (top to bank +40.3, bank to top +3.0) | r11 (bank layout of r09) |
+| hold at FF | met | bank +4.5 ps at FF, +18.9 ps in shift; top sign-off +12.8 ps at FF; flat +4.5 ps at FF | r11 |
 | lookup hit latency | at most 6 cycles | 6 | bench `test=latency` |
 | sweep of a process-scoped batch | 512 cycles, lookups at full rate | 512 | bench `test=workload` |
 | issue rate | one lookup or EA invalidation per cycle | 100 per 100 cycles | bench `test=throughput` |
-| cells | about 26,000 per bank, 121,000 in all | bank 29,020 (3,749 hold buffers); top 45,869 (12,798 hold buffers); 161,949 in all | r09 bank, r10 top (`make slvt-share`) |
-| SLVT share | at most 35% of cells | bank 23.8%, top 10.0%, all 19.9% | r10 (`make slvt-share`) |
+| cells | about 26,000 per bank, 121,000 in all | bank 29,020 (3,749 hold buffers); top 45,226 (11,693 hold buffers); 161,306 in all | r09 bank, r11 top (`make slvt-share`) |
+| SLVT share | at most 35% of cells | bank 23.8%, top 9.0%, all 19.7% | r11 (`make slvt-share`) |
 | bank outline | 3:2 at 53% starting utilization | 173.34 x 115.56 um, 52.7% at floorplan, 56.0% routed | r06, r09 |
 | top outline | near-square, channels at most 12 um | 359.80 x 332.64 um (aspect 1.08), 12 um channels | r10 |
-| clock insertion | at most 595 ps, skew within 100 ps | bank 249.1 to 287.7 ps from its pin; flat 314.2 to 477.7 ps, skew 163.5 ps (96.5 ps without one port register and one leaf of six flops) | r10 (`make clock-insertion`) |
-| layers | bank M1-M6, top M1-M7, M8 and M9 supply | bank within M6; top within M7, no signal on M8 (sign-off routing check) | r10 |
-| static IR drop | 3% per rail at 1.25 x peak power (0.6% bank, 1.8% top at 1x) | bank 0.26% VDD, 0.24% VSS at 24.75 mW; top 1.03% / 1.43% at 120 mW; both levels at 1.25 x 1.611% / 2.085% | r10 sign-off (`runs/r10-ir-peak-workload.rst`) |
-| SRAM power | 3.0 mW per 256x128 and 64x256, 1.0 mW per 256x32 | bank 3.158 to 3.168 mW each (0.2 mW added); top 3.156, 3.155 and 2.968 mW (256x32) | r10 (`make sram-power`) |
-| DRC, LVS | clean | bank: router 0, DRC and LVS pass; top: router 0, LVS passes, DRC passes | r10 |
-| scan | full scan, chains balanced | bank 4 chains, 3,617 flops; top 7 chains of 2,996 to 2,997 and one of 55, 21,030 flops with the banks'; both flushes pass | r10 (`make scan-flush-*`) |
-| four-state reset | no control output unknown | passes on the RTL and the synthesized netlists | `make xcheck` |
-| bench, coverage and mutants | sign-off function checks | pass at both levels; every surviving mutant is argued equivalent in `runs/function.rst` | r10, CI |
+| clock insertion | at most 595 ps, skew within 100 ps | bank 249.1 to 287.7 ps from its pin; flat 409.4 to 499.7 ps, skew 90.3 ps; pclk 46.6 ps | r11 (`make clock-insertion`) |
+| layers | bank M1-M6, top M1-M7, M8 and M9 supply | bank within M6; top within M7, no signal on M8 (sign-off routing check) | r11 |
+| static IR drop | 3% per rail at 1.25 x peak power (0.6% bank, 1.8% top at 1x) | bank 0.26% VDD, 0.24% VSS at 24.75 mW; top 1.01% / 1.43% at 120.6 mW (r11); both levels at 1.25 x 1.611% / 2.085% (r10) | r10 and r11 sign-off (`runs/r10-ir-peak-workload.rst`) |
+| SRAM power | 3.0 mW per 256x128 and 64x256, 1.0 mW per 256x32 | bank 3.158 to 3.168 mW each (0.2 mW added); top 3.156, 3.155 and 2.967 mW (256x32) | r10 bank, r11 top (`make sram-power`) |
+| DRC, LVS | clean | bank: router 0, DRC and LVS pass; top: router 0, DRC passes on the 245 of 1,224 windows that the deck drew, LVS passes | r11 |
+| scan | full scan, chains balanced | bank 4 chains, 3,617 flops; top 7 chains of 2,996 to 2,997 and one of 55, 21,030 flops with the banks'; both flushes pass | r10 bank, r11 top (`make scan-flush-*`) |
+| four-state reset | no control output unknown | passes on the RTL and the synthesized netlists | r11 (`make xcheck`) |
+| bench, coverage and mutants | sign-off function checks | pass at both levels; every surviving mutant is argued equivalent in `runs/function.rst` | r11, CI |
 
 ## Building and testing
 
@@ -124,4 +141,4 @@ to `build/handoff/tlb_bank/` and `build/handoff/sibuyan_tlb/`. The bank's part b
 There is one SPEF for each level, not one for each corner. The ASAP7 kit has a single extraction
 model (`rcx_patterns.rules`), so the final stage extracts once, and that one `final.spef` serves the
 slow, typical and fast timing corners alike. `make handoff` has been run on the final
-databases of run r10, for both levels.
+databases of run r10 for the bank and of run r11 for the top.

@@ -86,7 +86,7 @@ First review
        r04 every 256x128 and 64x256 counts 2.96 mW from the table and 3.16 mW with the 0.2 mW added, and
        the 256x32 counts 2.96 mW; in run r10, at the peak workload's own power, the bank's five SRAMs
        count 3.158 to 3.168 mW and the top's 3.155 mW, 3.156 mW and 2.968 mW (256x32), and the static
-       drop is 0.26% / 0.24% in the bank and 1.03% / 1.43% at the top
+       drop is 0.26% / 0.24% in the bank and 1.03% / 1.43% at the top (1.01% / 1.43% in run r11)
    * - The partition-table cache had no place for its tags.
      - medium
      - Tags ``lpid[11:6]`` and valid bits in flip-flops.

@@ -254,20 +254,20 @@ the M9 straps under each pad, so the figures run from the pads inward and leave 
 and package. Both levels count power over the workload run's three process-scoped batches alone, from
 590.24 to 2,056.32 ns.
 
-The figures below come from the sign-off of both levels in run r10.
+The figures below come from the sign-off of both levels in run r11 (``runs/r11-ir-peak-workload.rst``).
 
 ==================  =================  ======  ===============  ===============  ===============
 level               workload power     share   VDD / VSS        VDD / VSS at     result
                                                at own power     1.25 times
 ==================  =================  ======  ===============  ===============  ===============
 ``tlb_bank``        24.75 mW           0.6%    0.263% / 0.239%  0.329% / 0.298%  pass
-``sibuyan_tlb``     120.33 mW, the     1.8%    1.026% / 1.429%  1.283% / 1.786%  pass
+``sibuyan_tlb``     120.56 mW, the     1.8%    1.012% / 1.429%  1.266% / 1.787%  pass
                     four banks
                     included
-both levels                            2.4%    1.289% / 1.668%  1.611% / 2.085%  pass, against 3%
+both levels                            2.4%    1.275% / 1.668%  1.594% / 2.085%  pass, against 3%
 ==================  =================  ======  ===============  ===============  ===============
 
-The top's worst drop is 7.18 mV on VDD and 10.0 mV on VSS. At its 120.33 mW the block draws about
+The top's worst drop is 7.09 mV on VDD and 10.0 mV on VSS. At its 120.56 mW the block draws about
 172 mA a rail, 6.1 mA per VSS bump and 8.2 mA per VDD bump. The sum of the levels leaves 0.91% of the 3% on VSS,
 the tighter rail. These figures rest on the SRAMs' stated power (see `SRAM macros`_) and are estimates.
 

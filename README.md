@@ -79,7 +79,7 @@ repeated in r10 at commit `124bbf5` and with the release bars in r11.
 | top outline | near-square, channels at most 12 um | 359.80 x 332.64 um (aspect 1.08), 12 um channels | r10 |
 | clock insertion | at most 595 ps, skew within 100 ps | bank 249.1 to 287.7 ps from its pin; flat 409.4 to 499.7 ps, skew 90.3 ps; pclk 46.6 ps | r11 (`make clock-insertion`) |
 | layers | bank M1-M6, top M1-M7, M8 and M9 supply | bank within M6; top within M7, no signal on M8 (sign-off routing check) | r11 |
-| static IR drop | 3% per rail at 1.25 x peak power (0.6% bank, 1.8% top at 1x) | bank 0.26% VDD, 0.24% VSS at 24.75 mW; top 1.01% / 1.43% at 120.6 mW (r11); both levels at 1.25 x 1.611% / 2.085% (r10) | r10 and r11 sign-off (`runs/r10-ir-peak-workload.rst`) |
+| static IR drop | 3% per rail at 1.25 x peak power (0.6% bank, 1.8% top at 1x) | bank 0.26% VDD, 0.24% VSS at 24.75 mW; top 1.01% / 1.43% at 120.6 mW; both levels at 1.25 x 1.594% / 2.085% | r11 sign-off (`runs/r11-ir-peak-workload.rst`) |
 | SRAM power | 3.0 mW per 256x128 and 64x256, 1.0 mW per 256x32 | bank 3.158 to 3.168 mW each (0.2 mW added); top 3.156, 3.155 and 2.967 mW (256x32) | r10 bank, r11 top (`make sram-power`) |
 | DRC, LVS | clean | bank: router 0, DRC and LVS pass; top: router 0, DRC passes on the 245 of 1,224 windows that the deck drew, LVS passes | r11 |
 | scan | full scan, chains balanced | bank 4 chains, 3,617 flops; top 7 chains of 2,996 to 2,997 and one of 55, 21,030 flops with the banks'; both flushes pass | r10 bank, r11 top (`make scan-flush-*`) |
@@ -117,7 +117,7 @@ Other targets:
 | `make slvt-share`, `make sram-power`, `make bump-map` | the SLVT share, the SRAM power in the sign-off power table, and the bump map |
 | `make bump-table`, `make bump-table-check` | the bump table (`doc/bumps.rst`) and picture (`runs/sibuyan_tlb_bumps.png`) from the sign-off supply sources, and the check that the committed ones match them |
 | `make ir-early` | the static drop of each placed grid against its level's share, fed at the bump pads |
-| `make ir-record IR_RUNS="tlb_bank:r10 sibuyan_tlb:r10"` | the power, drop per rail at own power and at 1.25 times, and drop map of each named level's sign-off run, for the IR record in `runs/` |
+| `make ir-record IR_RUNS="tlb_bank:r11 sibuyan_tlb:r11"` | the power, drop per rail at own power and at 1.25 times, and drop map of each named level's sign-off run, for the IR record in `runs/` |
 | `make model` | the Murphi models of the protocol and the bank pipeline (outside CI) |
 | `make pictures` | the small layout pictures in `runs/` |
 

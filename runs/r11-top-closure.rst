@@ -199,7 +199,13 @@ Not run or not closed
 
 - ``electrical``: five pins, as above. The ECO's estimate does not bound what the detailed router
   builds for a net 125 to 180 um long. Such a net needs a repeater in the vertical or west channel,
-  placed by its route rather than its Steiner tree, or its guides held to M4 and above.
+  placed by its route rather than its Steiner tree, or its guides held to M4 and above. A second round
+  of the route ECO was probed in a scratch build on the final's route-ECO database; it is not in the
+  flow. It found 62 nets over the limit on the M2 estimate and added 218 buffers, routed the whole top
+  again to 0 violations, and left 3 pins over the limit in the flow's own extraction, against 5. The
+  3 are the ``bank_batch_value`` nets, at 332.9 to 351.6 ps. Their BUFx3 drivers stay under the limit
+  on the M2 estimate, so no round of this repair touches them. The probe's own setup read -27.4 ps
+  at SS. No sign-off check ran on it.
 - The tree stage's trunk estimate is 66 to 83 ps slower than the routed trunk. The top is balanced
   to the banks only because the root wire came out fast in the last route.
 - The flow's own final STA and sign-off disagree by 32.8 ps on the worst setup path. This was not

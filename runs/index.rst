@@ -19,7 +19,8 @@ In r13 the trial row is the wire ECO on a copy of the bank's routed database, wi
 figures after the trial's detailed route; the other two rows are the empty-build run, each level's read
 from its sign-off run as in r11. In r14 the first top row is the wire ECO's two passes, with the flow's
 final stage on the banks' final views, and the other two rows are the sign-off runs of that layout
-(``runs/r14-wire-eco-top.rst``).
+(``runs/r14-wire-eco-top.rst``). The hand-off views written from r14's final
+databases, with the clock-to-output range of each corner's timing view, are in ``runs/r14-handoff.rst``.
 
 .. list-table::
    :header-rows: 1

@@ -164,5 +164,6 @@ to `build/handoff/tlb_bank/` and `build/handoff/sibuyan_tlb/`. The bank's part b
 
 There is one SPEF for each level, not one for each corner. The ASAP7 kit has a single extraction
 model (`rcx_patterns.rules`), so the final stage extracts once, and that one `final.spef` serves the
-slow, typical and fast timing corners alike. `make handoff` has been run on the final
-databases of run r10 for the bank and of run r11 for the top.
+slow, typical and fast timing corners alike. `make handoff` was last run on run r14's final
+databases of both levels (`runs/r14-handoff.rst`), where each fast view's clock-to-output lies under
+the slow view's (bank 206.8 against 320.2 ps at the lightest load).

@@ -20,7 +20,9 @@ figures after the trial's detailed route; the other two rows are the empty-build
 from its sign-off run as in r11. In r14 the first top row is the wire ECO's two passes, with the flow's
 final stage on the banks' final views, and the other two rows are the sign-off runs of that layout
 (``runs/r14-wire-eco-top.rst``). The hand-off views written from r14's final
-databases, with the clock-to-output range of each corner's timing view, are in ``runs/r14-handoff.rst``.
+databases, with the clock-to-output range of each corner's timing view, are in ``runs/r14-handoff.rst``. A
+``make signoff`` at ``88839d8`` on r14's layouts, in which every step passed, is in
+``runs/r14-make-signoff.rst``.
 
 .. list-table::
    :header-rows: 1

@@ -16,35 +16,33 @@ records are in `runs/`.
 
 ## Status
 
-Both levels give SIGNOFF PASS in run r14 (`runs/r14-wire-eco-top.rst`), and every project check passes
-on that layout. `signoff/pending` is empty.
+Both levels give SIGNOFF PASS on run r14's layouts, and every project check passes on them. A `make
+signoff` at commit `88839d8` on those layouts ended with `23 passed, 0 failed`
+(`runs/r14-make-signoff.rst`). `signoff/pending` is empty.
 
-- `tlb_bank`: SIGNOFF PASS, 28 checks passed, in run r14's `make signoff` at commit `a9606e4`
-  (`runs/r14-signoff-tlb_bank.txt`), and SIGNOFF PASS with the release bars, 29 passed
-  (`signoff run --release`, `runs/r14-release-tlb_bank.txt`), on the layout that run r13 rebuilt from
-  RTL in an empty build folder (`runs/r13-empty-build.rst`), with r09's and r11's figures. Setup is
-  met at SS by 0.08 ps, so the bank has no setup margin left.
-- `sibuyan_tlb`: SIGNOFF PASS, 29 checks passed (`runs/r14-signoff-sibuyan_tlb.txt`): setup +30.1 ps
-  at SS, hold +12.0 ps at FF, no pin over the slew limit, routing, DRC, LVS, the grid, static drop and power pass. Up to run r13 the top
-  was OPEN on its electrical class, 5 pins over the 320 ps slew limit at SS (worst 385.9 ps) on nets
-  114 to 180 um long that cross or skirt the rows of banks with no repeater site along them. Three
-  route ECOs (r12) and a wire ECO with twice M3's width (r13) did not close it. Run r14's wire ECO
-  keeps each such net's global route and moves its runs of 10 um or more on M2 to M5 up to M6 and M7
-  (about 12 ohm per um against 19 to 46), in two passes, and routes the top again; that closed it.
-- The top's sign-off in r14 ran with `--record`, apart from `make signoff`, since its figures had
-  moved beyond the 2% that the `record` check allows against the old record; `make signoff`'s own top
-  step was stopped and counts as its one failure (`22 passed, 1 failed`). The r14 run did not start
-  from an empty build folder: the stages up to the top's route ECO are r13's empty-build stages at
-  `20c041f`, unchanged by content, and r13 showed that the flow repeats its figures from RTL exactly
-  at 8 threads. A `make signoff` from an empty build folder at the r14 commit has not been run.
-- With the release bars (`signoff run --release`), both levels give SIGNOFF PASS on r14's layouts: the
-  bank 29 checks passed, the top 30, whose `record` check compares its figures with
-  `runs/signoff.csv` (`runs/r14-release-runs.rst`). Release 1.0 is not declared: it waits for a `make
-  signoff` from an empty build folder at the release commit, which now takes about 8.3 hours at 8
-  threads and has not been run.
+- `tlb_bank`: SIGNOFF PASS, 28 checks passed (`runs/r14-signoff-tlb_bank.txt`), and 29 with the
+  release bars (`runs/r14-release-tlb_bank.txt`). Setup is met at SS by 0.08 ps, so the bank has no
+  setup margin left.
+- `sibuyan_tlb`: SIGNOFF PASS, 29 checks passed (`runs/r14-signoff-sibuyan_tlb.txt`), and 30 with
+  the release bars (`runs/r14-release-runs.rst`). Setup is +30.1 ps at SS and hold +12.0 ps at FF, no
+  pin is over the slew limit, and routing, DRC, LVS, the grid, static drop and power pass. Up to run
+  r13 the top was open on its electrical class, with 5 pins over the 320 ps slew limit at SS (worst
+  385.9 ps) on nets 114 to 180 um long that cross or skirt the rows of banks with no repeater site
+  along them. Three route ECOs (r12) and a wire ECO with twice M3's width (r13) did not close it. Run
+  r14's wire ECO keeps each such net's global route and moves its runs of 10 um or more on M2 to M5
+  up to M6 and M7 (about 12 ohm per um against 19 to 46), in two passes, and routes the top again
+  (`runs/r14-wire-eco-top.rst`).
 - Flat timing across the hierarchy passes in both modes at SS and FF (top to bank +37.3 ps, bank to
   top +27.0 ps at SS), and `make clock-insertion` passes (flat 418.0 to 506.9 ps at SS, skew 89.0 ps).
   The scan flush passes at both levels.
+- The layouts were not built in one run from an empty build folder. The stages up to the top's route
+  ECO are run r13's, rebuilt from RTL in an empty build folder at commit `20c041f`, and r14 added the
+  wire ECO's two passes and the final stage at `a9606e4`. Each stage's inputs are the same by content
+  at `88839d8` as where it was built, and r13 showed that the flow repeats its figures from RTL
+  exactly at 8 threads. A `make signoff` from an empty build folder takes about 8.3 hours at 8 threads, and none
+  has finished at a commit with the wire ECO.
+- Release 1.0 is not declared. It waits for a `make signoff` from an empty build folder at the
+  release commit.
 
 The bank's clock-tree stage keeps its own copy of the gate-subtree placement that the top's stage takes from `flow/scripts/clock_leaves.tcl`,
 so that the signed-off bank's tree is not rebuilt for a change of text alone. For the same reason the

@@ -374,7 +374,8 @@ What run r14 is not: a ``make signoff`` from an empty build folder at its own co
 and the top's stages up to its route ECO come from run r13's empty-build run (commit ``20c041f``), whose
 inputs r14 left unchanged; r14 added the wire ECO, the final stage and the sign-off runs. The top's
 sign-off ran with ``--record`` beside ``make signoff``, because the figures had moved beyond what the
-``record`` check allows against the previous record.
+``record`` check allows against the previous record. A later ``make signoff`` at ``88839d8`` on the
+same layouts passed every step (``runs/r14-make-signoff.rst``).
 
 The top's slew margin rests on layers: the long nets that cross or skirt the rows of banks have no
 repeater site along them, and the wire ECO keeps them under the 320 ps limit by routing their long runs

@@ -22,7 +22,9 @@ final stage on the banks' final views, and the other two rows are the sign-off r
 (``runs/r14-wire-eco-top.rst``). The hand-off views written from r14's final
 databases, with the clock-to-output range of each corner's timing view, are in ``runs/r14-handoff.rst``. A
 ``make signoff`` at ``88839d8`` on r14's layouts, in which every step passed, is in
-``runs/r14-make-signoff.rst``.
+``runs/r14-make-signoff.rst``. Run r15, a ``make signoff`` from an empty build folder at ``88839d8``, has no
+row yet: its record (``runs/r15-empty-build.rst``) gives the steps that had finished, each with reports
+identical to r13's and r14's.
 
 .. list-table::
    :header-rows: 1

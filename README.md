@@ -40,7 +40,9 @@ signoff` at commit `88839d8` on those layouts ended with `23 passed, 0 failed`
   wire ECO's two passes and the final stage at `a9606e4`. Each stage's inputs are the same by content
   at `88839d8` as where it was built, and r13 showed that the flow repeats its figures from RTL
   exactly at 8 threads. A `make signoff` from an empty build folder takes about 8.3 hours at 8 threads, and none
-  has finished at a commit with the wire ECO.
+  has finished at a commit with the wire ECO. Run r15, one such run at `88839d8`, had rebuilt the bank
+  (SIGNOFF PASS) and the top through the wire ECO's first pass, with every report identical to r14's,
+  when last recorded (`runs/r15-empty-build.rst`).
 - Release 1.0 is not declared. It waits for a `make signoff` from an empty build folder at the
   release commit.
 

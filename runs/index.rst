@@ -22,9 +22,11 @@ final stage on the banks' final views, and the other two rows are the sign-off r
 (``runs/r14-wire-eco-top.rst``). The hand-off views written from r14's final
 databases, with the clock-to-output range of each corner's timing view, are in ``runs/r14-handoff.rst``. A
 ``make signoff`` at ``88839d8`` on r14's layouts, in which every step passed, is in
-``runs/r14-make-signoff.rst``. Run r15, a ``make signoff`` from an empty build folder at ``88839d8``, has no
-row yet: its record (``runs/r15-empty-build.rst``) gives the steps that had finished, each with reports
-identical to r13's and r14's.
+``runs/r14-make-signoff.rst``. In r15 the two rows are the sign-off runs of a ``make signoff`` from an
+empty build folder at ``88839d8``, the closing run of the closure work, read as in r11
+(``runs/r15-empty-build.rst``); its reports and final views equal r14's. The sign-off outputs copied
+from a clone (r13, the bank's in r14, r15) give the path of the locked-limits folder in their ``lock``
+line as ``<locked limits>``.
 
 .. list-table::
    :header-rows: 1
@@ -302,6 +304,26 @@ identical to r13's and r14's.
    * - r14
      - sibuyan_tlb
      - sign-off with ``--record`` of the wire ECO's layout, SIGNOFF PASS, 29 passed; with the release bars, SIGNOFF PASS, 30 passed (``runs/r14-release-runs.rst``); every project check passes
+     - +30.1 (sign-off)
+     - 0
+     - +12.0 (FF, sign-off)
+     - not read
+     - 0 (router), sign-off DRC passes
+     - 45,226
+     - 359.80 x 332.64
+   * - r15
+     - tlb_bank
+     - rebuilt from an empty build folder at ``88839d8`` in ``make signoff``, SIGNOFF PASS, 28 passed (``runs/r15-empty-build.rst``)
+     - +0.08 (sign-off)
+     - 0
+     - +4.5
+     - 0
+     - 0
+     - 29,020
+     - 173.34 x 115.56
+   * - r15
+     - sibuyan_tlb
+     - rebuilt from an empty build folder at ``88839d8`` in ``make signoff``, wire ECO included, SIGNOFF PASS, 29 passed; every project check passes; 23 of 23 steps passed
      - +30.1 (sign-off)
      - 0
      - +12.0 (FF, sign-off)

@@ -80,20 +80,26 @@ bank's 216, as its notes say; the rest of each die was not checked for DRC.
 Repeatability
 -------------
 
-We compared this run's build folder with the one that runs r13 and r14 built (``cmp`` on each file):
+We compared this run's build folder with the one that runs r13 and r14 built, with ``cmp`` on each
+file unless said otherwise:
 
 - every report of the flow, 27 of the bank's and 38 of the top's (those of both wire-ECO passes and
-  the final stage included), and every report of the flat-timing, clock-insertion and project checks,
-  is identical byte for byte;
+  the final stage included), and every report and summary of flat timing and clock insertion
+  (``build/flat/``), is identical byte for byte;
 - the final netlist and DEF of each level are identical;
 - the final SPEF of each level differs only in its ``*DATE`` line;
 - the final GDS of each level has the same length, and every byte that differs (1,144 in the bank's,
   1,176 in the top's) lies in a ``BGNLIB`` or ``BGNSTR`` record, which hold the dates of writing; we
-  read the records with a short reader of the GDSII record format that is not part of the repository.
+  read the records with a short reader of the GDSII record format that is not part of the repository;
+- each level's sign-off report (``build/signoff/<level>/report.json``, 1,258 values at the bank and
+  1,389 at the top, compared value by value) equals the one of r14's ``make signoff``
+  (``runs/r14-make-signoff.rst``) in every value but the checks' run times and, among the recorded
+  inputs, the digests of the final GDS and of the top's final database; the power, static drop, slack
+  and electrical figures of every check are the same.
 
 So the flow repeats its layouts from RTL at 8 threads, the wire ECO's two passes included, and the
-layouts that runs r13 and r14 signed off are the layouts of this run. The intermediate databases
-(``.odb``) differ in their bytes, so the comparison rests on the reports and the final views.
+layouts that run r14 signed off are the layouts of this run. The intermediate databases (``.odb``)
+differ in their bytes, so the comparison rests on the reports and the final views.
 
 What this run does not show
 ---------------------------

@@ -76,7 +76,8 @@ First review
      - The bank side gets 122 ps at each port and a 30 ps input hold from the top, the top side the rest
        (800 ps); the flat timing script checks the sum.
      - the constraints of both levels; ``make flat-timing`` over both routed netlists and SPEFs, which in
-       run r04 missed by 327.7 ps bank to top and 205.2 ps top to bank; in run r14 func passes at SS
+       run r04 missed by 327.7 ps bank to top and 205.2 ps top to bank; in runs r14 and r15 (the release
+       build from an empty build folder) func passes at SS
        (top to bank +37.3 ps, bank to top +27.0 ps) and at FF (hold +39.0 ps and +49.5 ps), and shift
        passes at SS and FF
    * - SRAM power counted twice, which would size the grid for about twice the macro current.
@@ -86,8 +87,9 @@ First review
        r04 every 256x128 and 64x256 counts 2.96 mW from the table and 3.16 mW with the 0.2 mW added, and
        the 256x32 counts 2.96 mW; in run r10, at the peak workload's own power, the bank's five SRAMs
        count 3.158 to 3.168 mW and the top's 3.155 mW, 3.156 mW and 2.968 mW (256x32), and the static
-       drop is 0.26% / 0.24% in the bank and 1.03% / 1.43% at the top (1.01% / 1.43% in runs r11 and
-       r14, where ``make sram-power`` gives the same SRAM figures on r14's power tables)
+       drop is 0.26% / 0.24% in the bank and 1.03% / 1.43% at the top (1.01% / 1.43% in runs r11, r14
+       and r15, where ``make sram-power`` gives the same SRAM figures on each run's power tables;
+       ``runs/r15-ir-peak-workload.rst``)
    * - The partition-table cache had no place for its tags.
      - medium
      - Tags ``lpid[11:6]`` and valid bits in flip-flops.

@@ -7,11 +7,13 @@ partition ``tlb_bank``, the top-level logic and three further SRAMs, 23 SRAM mac
 at its ports is specified in the *Sibuyan-TLB interface* document, and the floorplan, clocks and budgets are
 derived in the *Sibuyan-TLB design plan*. Figures below name the run in ``runs/`` that produced them.
 
-Both levels are signed off. The sign-off command gave SIGNOFF PASS on the bank in runs r06, r09, r10,
-r11 (with the release bars), r13 (rebuilt from RTL in an empty build folder) and r14 (plain and with the
-release bars). The top level gave SIGNOFF PASS in run r14, 29 checks passed, after a wire ECO that moved
-the long runs of its slowest nets to M6 and M7; up to run r13 it was OPEN on five pins over the slew
-limit. The last section says what run r14 is and is not.
+This note describes release 1.0, the design at commit ``88839d8``. Both levels are signed off. Run
+r15, ``make signoff`` from an empty build folder at that commit, rebuilt both levels from RTL and gave
+SIGNOFF PASS at the bank (28 checks passed) and at the top (29), with every project check passing, and
+the sign-off command passes with the release bars on its layouts at both levels. The top level first
+gave SIGNOFF PASS in run r14, after a wire ECO that moved the long runs of its slowest nets to M6 and
+M7; up to run r13 it was OPEN on five pins over the slew limit. Run r15's figures equal run r14's, so
+the figures below that name r14 hold for the release.
 
 Outline and pins
 ----------------
@@ -254,7 +256,8 @@ and package. Both levels count power over the workload run's three process-scope
 590.24 to 2,056.32 ns.
 
 The figures below come from the sign-off of both levels in run r11 (``runs/r11-ir-peak-workload.rst``);
-run r14's sign-off gives the same (``runs/r14-ir-peak-workload.rst``).
+the sign-off of runs r14 and r15 gives the same (``runs/r14-ir-peak-workload.rst``,
+``runs/r15-ir-peak-workload.rst``).
 
 ==================  =================  ======  ===============  ===============  ===============
 level               workload power     share   VDD / VSS        VDD / VSS at     result
@@ -361,21 +364,22 @@ file                                   ``build/handoff/tlb_bank/``             `
 Each level has one SPEF, not one a corner. The ASAP7 kit has a single extraction model, so the final
 stage extracts once, and the one ``final.spef`` serves the slow, typical and fast corners alike.
 
-``make handoff`` was run for both levels in run r14, from the final databases that run r14 signed off.
+``make handoff`` was run for both levels on run r15's final databases, after its ``make signoff``
+(``runs/r15-release-runs.rst``).
 
 Open items
 ----------
 
-No sign-off class is open: ``signoff/pending`` is empty, and run r14's sign-off of the top ended with::
+No sign-off class is open: ``signoff/pending`` is empty, and run r15's sign-off of the top ended with::
 
-    SIGNOFF PASS sibuyan_tlb: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS sibuyan_tlb: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
 
-What run r14 is not: a ``make signoff`` from an empty build folder at its own commit. The bank's layout
-and the top's stages up to its route ECO come from run r13's empty-build run (commit ``20c041f``), whose
-inputs r14 left unchanged; r14 added the wire ECO, the final stage and the sign-off runs. The top's
-sign-off ran with ``--record`` beside ``make signoff``, because the figures had moved beyond what the
-``record`` check allows against the previous record. A later ``make signoff`` at ``88839d8`` on the
-same layouts passed every step (``runs/r14-make-signoff.rst``).
+and with the release bars, run in the working checkout so that ``lock`` compared the locked limits::
+
+    SIGNOFF PASS sibuyan_tlb: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Run r15 ran at 8 threads only; the flow repeats its layouts exactly at that count, and another count
+was not tried. The bank's setup margin at SS is 0.08 ps.
 
 The top's slew margin rests on layers: the long nets that cross or skirt the rows of banks have no
 repeater site along them, and the wire ECO keeps them under the 320 ps limit by routing their long runs

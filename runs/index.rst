@@ -26,7 +26,8 @@ databases, with the clock-to-output range of each corner's timing view, are in `
 empty build folder at ``88839d8``, the closing run of the closure work, read as in r11
 (``runs/r15-empty-build.rst``); its reports and final views equal r14's. The sign-off outputs copied
 from a clone (r13, the bank's in r14, r15) give the path of the locked-limits folder in their ``lock``
-line as ``<locked limits>``.
+line as ``<locked limits>``. Release 1.0, the design at ``88839d8`` with r15's figures, is recorded in
+``runs/release-1.0.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -313,7 +314,7 @@ line as ``<locked limits>``.
      - 359.80 x 332.64
    * - r15
      - tlb_bank
-     - rebuilt from an empty build folder at ``88839d8`` in ``make signoff``, SIGNOFF PASS, 28 passed (``runs/r15-empty-build.rst``)
+     - rebuilt from an empty build folder at ``88839d8`` in ``make signoff``, SIGNOFF PASS, 28 passed (``runs/r15-empty-build.rst``); with the release bars, SIGNOFF PASS, 29 passed
      - +0.08 (sign-off)
      - 0
      - +4.5
@@ -323,7 +324,7 @@ line as ``<locked limits>``.
      - 173.34 x 115.56
    * - r15
      - sibuyan_tlb
-     - rebuilt from an empty build folder at ``88839d8`` in ``make signoff``, wire ECO included, SIGNOFF PASS, 29 passed; every project check passes; 23 of 23 steps passed
+     - rebuilt from an empty build folder at ``88839d8`` in ``make signoff``, wire ECO included, SIGNOFF PASS, 29 passed; every project check passes; 23 of 23 steps passed; with the release bars, SIGNOFF PASS, 30 passed (``runs/r15-release-runs.rst``)
      - +30.1 (sign-off)
      - 0
      - +12.0 (FF, sign-off)

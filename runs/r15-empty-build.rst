@@ -61,7 +61,8 @@ Figures
 The sign-off outputs are ``runs/r15-signoff-tlb_bank.txt`` and ``runs/r15-signoff-sibuyan_tlb.txt``,
 copied from ``build/logs/`` of the run; in the ``lock`` line of each, the path of the locked-limits
 folder is written as ``<locked limits>``. The ``lock`` check is not applicable in a clone, since the
-locked limits are not beside it.
+locked limits are not beside it; the release runs on this run's layouts compared them
+(``runs/r15-release-runs.rst``).
 
 - ``tlb_bank``: setup +0.083 ps at SS, hold +4.5 ps, 16,396 timed endpoints, 24.746 mW at the peak
   workload, 289,756 um of wire, 22,940 cells after synthesis.

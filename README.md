@@ -7,7 +7,7 @@ broadcasts, holding each sync acknowledge until no walk can still fill a stale t
 one hardened bank partition, `tlb_bank`, placed four times under the top level `sibuyan_tlb`, with 23 SRAM
 macros in all.
 
-![routed top with its four banks, run r14](runs/sibuyan_tlb_final.png)
+![routed top with its four banks, run r15](runs/sibuyan_tlb_final.png)
 
 The specification is in `doc/`: `interface.rst` (ports, operations, encodings, ordering, registers and
 resets), `plan.rst` (units, partition boundary, clocks, floorplan and budgets), `design_review.rst` and
@@ -16,35 +16,32 @@ records are in `runs/`.
 
 ## Status
 
-Both levels give SIGNOFF PASS on run r14's layouts, and every project check passes on them. A `make
-signoff` at commit `88839d8` on those layouts ended with `23 passed, 0 failed`
-(`runs/r14-make-signoff.rst`). `signoff/pending` is empty.
+Release 1.0 is the design at commit `88839d8` (`runs/release-1.0.rst`). Both levels are signed off.
+Run r15, `make THREADS=8 signoff` from an empty build folder in a fresh clone of that commit, rebuilt
+both levels from RTL and ended with `23 passed, 0 failed`: SIGNOFF PASS at each level and every project
+check (`runs/r15-empty-build.rst`). On its layouts the sign-off command passes with the release bars at
+both levels (`runs/r15-release-runs.rst`). `signoff/pending` is empty.
 
-- `tlb_bank`: SIGNOFF PASS, 28 checks passed (`runs/r14-signoff-tlb_bank.txt`), and 29 with the
-  release bars (`runs/r14-release-tlb_bank.txt`). Setup is met at SS by 0.08 ps, so the bank has no
+- `tlb_bank`: SIGNOFF PASS, 28 checks passed (`runs/r15-signoff-tlb_bank.txt`), and 29 with the
+  release bars (`runs/r15-release-tlb_bank.txt`). Setup is met at SS by 0.08 ps, so the bank has no
   setup margin left.
-- `sibuyan_tlb`: SIGNOFF PASS, 29 checks passed (`runs/r14-signoff-sibuyan_tlb.txt`), and 30 with
-  the release bars (`runs/r14-release-runs.rst`). Setup is +30.1 ps at SS and hold +12.0 ps at FF, no
-  pin is over the slew limit, and routing, DRC, LVS, the grid, static drop and power pass. Up to run
+- `sibuyan_tlb`: SIGNOFF PASS, 29 checks passed (`runs/r15-signoff-sibuyan_tlb.txt`), and 30 with the
+  release bars (`runs/r15-release-sibuyan_tlb.txt`). Setup is +30.1 ps at SS and hold +12.0 ps at FF,
+  no pin is over the slew limit, and routing, DRC, LVS, the grid, static drop and power pass. Up to run
   r13 the top was open on its electrical class, with 5 pins over the 320 ps slew limit at SS (worst
   385.9 ps) on nets 114 to 180 um long that cross or skirt the rows of banks with no repeater site
-  along them. Three route ECOs (r12) and a wire ECO with twice M3's width (r13) did not close it. Run
-  r14's wire ECO keeps each such net's global route and moves its runs of 10 um or more on M2 to M5
-  up to M6 and M7 (about 12 ohm per um against 19 to 46), in two passes, and routes the top again
+  along them. Three route ECOs (r12) and a wire ECO with twice M3's width (r13) did not close it. The
+  wire ECO of run r14 keeps each such net's global route and moves its runs of 10 um or more on M2 to
+  M5 up to M6 and M7 (about 12 ohm per um against 19 to 46), in two passes, and routes the top again
   (`runs/r14-wire-eco-top.rst`).
 - Flat timing across the hierarchy passes in both modes at SS and FF (top to bank +37.3 ps, bank to
   top +27.0 ps at SS), and `make clock-insertion` passes (flat 418.0 to 506.9 ps at SS, skew 89.0 ps).
   The scan flush passes at both levels.
-- The layouts were not built in one run from an empty build folder. The stages up to the top's route
-  ECO are run r13's, rebuilt from RTL in an empty build folder at commit `20c041f`, and r14 added the
-  wire ECO's two passes and the final stage at `a9606e4`. Each stage's inputs are the same by content
-  at `88839d8` as where it was built, and r13 showed that the flow repeats its figures from RTL
-  exactly at 8 threads. A `make signoff` from an empty build folder takes about 8.3 hours at 8 threads, and none
-  has finished at a commit with the wire ECO. Run r15, one such run at `88839d8`, had rebuilt the bank
-  (SIGNOFF PASS) and the top through the wire ECO's first pass, with every report identical to r14's,
-  when last recorded (`runs/r15-empty-build.rst`).
-- Release 1.0 is not declared. It waits for a `make signoff` from an empty build folder at the
-  release commit.
+- The flow repeats its layouts from RTL at 8 threads: r15's reports, final netlists and DEFs are
+  byte for byte those of runs r13 and r14, and its sign-off figures are the same. The run takes about
+  7.4 hours at 8 threads, so CI does not run it.
+- The sign-off DRC deck draws 245 of the top's 1,224 windows and 44 of the bank's 216; the rest of
+  each die has not been checked for DRC.
 
 The bank's clock-tree stage keeps its own copy of the gate-subtree placement that the top's stage takes from `flow/scripts/clock_leaves.tcl`,
 so that the signed-off bank's tree is not rebuilt for a change of text alone. For the same reason the
@@ -85,30 +82,29 @@ synchronizer's third stage, for the shift-mode slack miss of run r10's sign-off.
 
 ## Targets and results
 
-Figures name the run in `runs/` that produced them; `runs/index.rst` has the table of runs. Run r14's
-figures come from commit `a9606e4`: the bank's layout and the top's stages up to its route ECO were
-rebuilt from RTL in run r13's empty build folder at commit `20c041f`, and r14 added the top's wire ECO,
-its final stage and both levels' sign-off runs.
+Figures name the run in `runs/` that produced them; `runs/index.rst` has the table of runs. Run r15's
+figures come from commit `88839d8`, the release commit, built from an empty build folder; the outline
+rows name the runs that fixed the outlines, which r15 keeps.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| clock | 952 ps (1.05 GHz) at SS, 0.63 V, 100 C | bank: sign-off +0.08 ps; top: sign-off +30.1 ps at SS, both modes; flat across the hierarchy +0.1 ps at SS (top to bank +37.3, bank to top +27.0) | r14 |
-| hold at FF | met | bank +4.5 ps at FF; top sign-off +12.0 ps at FF; flat +4.5 ps at FF (top to bank +39.0, bank to top +49.5) | r14 |
+| clock | 952 ps (1.05 GHz) at SS, 0.63 V, 100 C | bank: sign-off +0.08 ps; top: sign-off +30.1 ps at SS, both modes; flat across the hierarchy +0.1 ps at SS (top to bank +37.3, bank to top +27.0) | r15 |
+| hold at FF | met | bank +4.5 ps at FF; top sign-off +12.0 ps at FF; flat +4.5 ps at FF (top to bank +39.0, bank to top +49.5) | r15 |
 | lookup hit latency | at most 6 cycles | 6 | bench `test=latency` |
 | sweep of a process-scoped batch | 512 cycles, lookups at full rate | 512 | bench `test=workload` |
 | issue rate | one lookup or EA invalidation per cycle | 100 per 100 cycles | bench `test=throughput` |
-| cells | about 26,000 per bank, 121,000 in all | bank 29,020 (3,749 hold buffers); top 45,226 (11,693 hold buffers); 161,306 in all | r14 (`make slvt-share`; the wire ECO adds no cell) |
-| SLVT share | at most 35% of cells | bank 23.8%, top 9.0%, all 19.7% | r14 (`make slvt-share`) |
+| cells | about 26,000 per bank, 121,000 in all | bank 29,020 (3,749 hold buffers); top 45,226 (11,693 hold buffers); 161,306 in all | r15 (`make slvt-share`; the wire ECO adds no cell) |
+| SLVT share | at most 35% of cells | bank 23.8%, top 9.0%, all 19.7% | r15 (`make slvt-share`) |
 | bank outline | 3:2 at 53% starting utilization | 173.34 x 115.56 um, 52.7% at floorplan, 56.0% routed | r06, r09 |
 | top outline | near-square, channels at most 12 um | 359.80 x 332.64 um (aspect 1.08), 12 um channels | r10 |
-| clock insertion | at most 595 ps, skew within 100 ps | bank 249.1 to 287.7 ps from its pin; flat 418.0 to 506.9 ps, skew 89.0 ps; pclk 44.0 ps | r14 (`make clock-insertion`) |
-| layers | bank M1-M6, top M1-M7, M8 and M9 supply | bank within M6; top within M7, no signal on M8 (sign-off routing check) | r14 |
-| static IR drop | 3% per rail at 1.25 x peak power (0.6% bank, 1.8% top at 1x) | bank 0.26% VDD, 0.24% VSS at 24.75 mW; top 1.01% / 1.43% at 120.6 mW; both levels at 1.25 x 1.594% / 2.085% | r14 sign-off (`runs/r14-ir-peak-workload.rst`) |
-| SRAM power | 3.0 mW per 256x128 and 64x256, 1.0 mW per 256x32 | bank 3.158 to 3.168 mW each (0.2 mW added); top 3.156, 3.155 and 2.967 mW (256x32) | r14 (`make sram-power`) |
-| DRC, LVS | clean | bank: router 0, DRC and LVS pass; top: router 0, DRC passes on the 245 of 1,224 windows that the deck drew, LVS passes | r14 |
-| scan | full scan, chains balanced | bank 4 chains, 3,617 flops; top 7 chains of 2,996 to 2,997 and one of 55, 21,030 flops with the banks'; both flushes pass | r14 (`make scan-flush-*`) |
-| four-state reset | no control output unknown | passes on the RTL and the synthesized netlists | r14 (`make xcheck`) |
-| bench, coverage and mutants | sign-off function checks | pass at both levels; every surviving mutant is argued equivalent in `runs/function.rst` | r14, CI |
+| clock insertion | at most 595 ps, skew within 100 ps | bank 249.1 to 287.7 ps from its pin; flat 418.0 to 506.9 ps, skew 89.0 ps; pclk 44.0 ps | r15 (`make clock-insertion`) |
+| layers | bank M1-M6, top M1-M7, M8 and M9 supply | bank within M6; top within M7, no signal on M8 (sign-off routing check) | r15 |
+| static IR drop | 3% per rail at 1.25 x peak power (0.6% bank, 1.8% top at 1x) | bank 0.26% VDD, 0.24% VSS at 24.75 mW; top 1.01% / 1.43% at 120.6 mW; both levels at 1.25 x 1.594% / 2.085% | r15 sign-off (`runs/r15-ir-peak-workload.rst`) |
+| SRAM power | 3.0 mW per 256x128 and 64x256, 1.0 mW per 256x32 | bank 3.158 to 3.168 mW each (0.2 mW added); top 3.156, 3.155 and 2.967 mW (256x32) | r15 (`make sram-power`) |
+| DRC, LVS | clean | bank: router 0, DRC and LVS pass; top: router 0, DRC passes on the 245 of 1,224 windows that the deck drew, LVS passes | r15 |
+| scan | full scan, chains balanced | bank 4 chains, 3,617 flops; top 7 chains of 2,996 to 2,997 and one of 55, 21,030 flops with the banks'; both flushes pass | r15 (`make scan-flush-*`) |
+| four-state reset | no control output unknown | passes on the RTL and the synthesized netlists | r15 (`make xcheck`) |
+| bench, coverage and mutants | sign-off function checks | pass at both levels; every surviving mutant is argued equivalent in `runs/function.rst` | r15, CI |
 
 ## Building and testing
 
@@ -164,6 +160,6 @@ to `build/handoff/tlb_bank/` and `build/handoff/sibuyan_tlb/`. The bank's part b
 
 There is one SPEF for each level, not one for each corner. The ASAP7 kit has a single extraction
 model (`rcx_patterns.rules`), so the final stage extracts once, and that one `final.spef` serves the
-slow, typical and fast timing corners alike. `make handoff` was last run on run r14's final
-databases of both levels (`runs/r14-handoff.rst`), where each fast view's clock-to-output lies under
-the slow view's (bank 206.8 against 320.2 ps at the lightest load).
+slow, typical and fast timing corners alike. `make handoff` was last run on run r15's final
+databases of both levels (`runs/r15-release-runs.rst`), where each fast view's clock-to-output lies
+under the slow view's (bank 206.8 against 320.2 ps at the lightest load).

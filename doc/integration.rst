@@ -332,11 +332,13 @@ target                     builds or runs
 =========================  ========================================================================
 ``make bank``              the bank to its final database and GDS, and its LEF and Liberty views
 ``make top``               the top to its final database and GDS, on the bank's views, through the
-                           repair after routing and the full reroute that follows it
+                           repairs after routing (route repair, route ECO and the wire ECO's two
+                           passes), each with the full reroute that follows it
 ``make handoff``           both levels, then writes the hand-off views to ``build/handoff/<level>/``
 ``make handoff-bank``      the bank's hand-off views alone, without a top
 ``make signoff``           both levels to GDS, the sign-off command at each, and the project's
-                           checks of the targets that sign-off does not measure (hours)
+                           checks of the targets that sign-off does not measure (7.4 hours at 8
+                           threads from an empty build folder in run r15)
 ``make bump-map``          the supply sources of the top's sign-off, read from its grid
 ``make bump-table``        the *Sibuyan-TLB bump map* and its picture, from those sources
 =========================  ========================================================================

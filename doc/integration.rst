@@ -381,7 +381,9 @@ and with the release bars, run in the working checkout so that ``lock`` compared
     SIGNOFF PASS sibuyan_tlb: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 Run r15 ran at 8 threads only; the flow repeats its layouts exactly at that count, and another count
-was not tried. The bank's setup margin at SS is 0.08 ps.
+was not tried. Run r16, a second ``make signoff`` from an empty build folder at ``1c1ec2c`` (the
+release's design), gave the same sign-off figures at both levels (``runs/r16-empty-build.rst``). The
+bank's setup margin at SS is 0.08 ps.
 
 The top's slew margin rests on layers: the long nets that cross or skirt the rows of banks have no
 repeater site along them, and the wire ECO keeps them under the 320 ps limit by routing their long runs
@@ -397,4 +399,7 @@ Run r10 had closed every other item that the routed top of run r04 had left open
 driver on each ``scan_out`` net, LVS finds no short at the bank edges, DRC passes, no signal is routed on
 M8, the static drop of each rail is within the top's 1.8%, the check of the levels passes on the
 signed-off bank, and the top's scan flush passes. Note that the sign-off DRC deck ran on 245 of the die's
-1,224 windows, so the rest of the die has not been checked for DRC.
+1,224 windows. On run r16's layouts the DRC check alone ran with other seeds, nine more draws of the
+bank's 44 of 216 windows and three more of the top's 245, and every draw passed
+(``runs/r16-drc-seeds.rst``). The draws may share windows and their union was not computed, so the
+windows that no draw took have not been checked for DRC.

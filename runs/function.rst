@@ -53,9 +53,13 @@ bank   all modules      29 of 30 (97%)  26 (85%)      7 survives
 bank   control logic    19 of 20 (95%)  14 (70%)      102 survives
 =====  ===============  ==============  ============  ===========================================
 
-At the top the tool also proved four mutants equivalent and set three aside by rule (13, 14 and 20),
-drawing others in their place. Top 20 survived in the first record of these checks, and the tool now sets
-it aside by rule. Top 35 is a new draw on the same line as top 29.
+At the top the tool also set two mutants aside by rule (13 and 14) and proved others equivalent, drawing
+others in their place. Top 20 does not end the same way in every run. In the top's sign-off outputs of
+runs r13, r14 and r15, and of their release runs, top 20 is a survivor and top 35 is not listed. In those
+of r10, r11 and r16, top 20 is not listed and top 35 survives; in r16's ``mutants.csv`` the verdict of
+top 20 is ``equivalent``. So the tool's proof of top 20 ends in some runs and not in others, with the
+same RTL, and top 35, a draw on the same line as top 29, takes its place when it ends. Both are argued
+below.
 
 The nest reset now enters the ``pclk`` domain from its synchronizer's third stage, not from the test-mode
 bypass (commit 534c9f5). On that RTL the top's checks ran again, with ``--only lock,design,bench,coverage``
@@ -127,7 +131,8 @@ u_inval_sequencer.tc_batch_pid``, the reset value of the PID on the table caches
   ``tc_batch_valid`` is still low from the reset, while ``tc_batch_pid`` takes the load bus's value.
 - The reset value is therefore never loaded in functional operation. With ``test_mode`` high the batch
   registers' clock gates are forced open and do take it, together with a clear enable bit, and sign-off
-  holds ``test_mode`` at 0. The tool now sets this mutant aside for that reason.
+  holds ``test_mode`` at 0. In the runs in which the tool's proof of it ends, it is marked equivalent
+  (above).
 
 Top 29 and 35
 ^^^^^^^^^^^^^

@@ -27,7 +27,10 @@ empty build folder at ``88839d8``, the closing run of the closure work, read as 
 (``runs/r15-empty-build.rst``); its reports and final views equal r14's. The sign-off outputs copied
 from a clone (r13, the bank's in r14, r15) give the path of the locked-limits folder in their ``lock``
 line as ``<locked limits>``. Release 1.0, the design at ``88839d8`` with r15's figures, is recorded in
-``runs/release-1.0.rst``.
+``runs/release-1.0.rst``. In r16 the two rows are the sign-off runs of a second ``make signoff`` from an
+empty build folder, at ``1c1ec2c`` (the release's design), on a machine with an empty build cache, read as in r11
+(``runs/r16-empty-build.rst``); its sign-off figures equal r15's. The sign-off DRC deck's other draws
+of windows on r16's layouts are in ``runs/r16-drc-seeds.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -325,6 +328,26 @@ line as ``<locked limits>``. Release 1.0, the design at ``88839d8`` with r15's f
    * - r15
      - sibuyan_tlb
      - rebuilt from an empty build folder at ``88839d8`` in ``make signoff``, wire ECO included, SIGNOFF PASS, 29 passed; every project check passes; 23 of 23 steps passed; with the release bars, SIGNOFF PASS, 30 passed (``runs/r15-release-runs.rst``)
+     - +30.1 (sign-off)
+     - 0
+     - +12.0 (FF, sign-off)
+     - not read
+     - 0 (router), sign-off DRC passes
+     - 45,226
+     - 359.80 x 332.64
+   * - r16
+     - tlb_bank
+     - rebuilt from an empty build folder at ``1c1ec2c`` (``make bank bank-abstract``, then ``make signoff``), SIGNOFF PASS, 29 passed with ``lock`` (``runs/r16-empty-build.rst``)
+     - +0.08 (sign-off)
+     - 0
+     - +4.5
+     - 0
+     - 0
+     - 29,020
+     - 173.34 x 115.56
+   * - r16
+     - sibuyan_tlb
+     - rebuilt from an empty build folder at ``1c1ec2c`` in ``make signoff``, wire ECO included, SIGNOFF PASS, 30 passed with ``lock``; every project check passes; 23 of 23 steps passed
      - +30.1 (sign-off)
      - 0
      - +12.0 (FF, sign-off)

@@ -400,6 +400,6 @@ driver on each ``scan_out`` net, LVS finds no short at the bank edges, DRC passe
 M8, the static drop of each rail is within the top's 1.8%, the check of the levels passes on the
 signed-off bank, and the top's scan flush passes. Note that the sign-off DRC deck ran on 245 of the die's
 1,224 windows. On run r16's layouts the DRC check alone ran with other seeds, nine more draws of the
-bank's 44 of 216 windows and three more of the top's 245, and every draw passed
+bank's 44 of 216 windows and five more of the top's 245, and every draw passed
 (``runs/r16-drc-seeds.rst``). The draws may share windows and their union was not computed, so the
 windows that no draw took have not been checked for DRC.

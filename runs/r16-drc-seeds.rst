@@ -10,6 +10,8 @@ sign-off figures as release 1.0's run r15, with other seeds, each with an output
     signoff run signoff/tlb_bank.toml --only drc --seed N -j 2 --out build/drc_seed/tlb_bank_sN
     signoff run signoff/sibuyan_tlb.toml --only drc --seed N -j 3 --out build/drc_seed/sibuyan_tlb_sN
 
+The top's seeds 5 and 6 ran at ``-j 6``, after the top's sign-off and project checks had ended.
+
 Each such run is no sign-off (its verdict is ``SIGNOFF PARTIAL``, one check passed); what counts here is
 its ``drc`` line. The runs shared the machine with the top's layout, sign-off and project checks, and
 with each other, so their times are not a measure of the check alone.
@@ -37,6 +39,8 @@ sibuyan_tlb  sign-off    PASS, 3 of 3 items, 245 windows   1,912     227,112
 sibuyan_tlb  2           PASS, 3 of 3 items, 245 windows   4,185     222,824
 sibuyan_tlb  3           PASS, 3 of 3 items, 245 windows   4,342     226,875
 sibuyan_tlb  4           PASS, 3 of 3 items, 245 windows   4,278     223,644
+sibuyan_tlb  5           PASS, 3 of 3 items, 245 windows   2,008     224,773
+sibuyan_tlb  6           PASS, 3 of 3 items, 245 windows   1,983     221,553
 ===========  ==========  ================================  ========  ====================
 
 Each run's own lines, for example the bank's seed 2 and the top's seed 2::
@@ -54,7 +58,8 @@ Each run's own lines, for example the bank's seed 2 and the top's seed 2::
 What this shows and does not show
 ---------------------------------
 
-- Every draw passes: ten of the bank (the sign-off draw and nine others) and four of the top.
+- Every draw passes: ten of the bank (the sign-off draw and nine others) and six of the top (the
+  sign-off draw and five others).
 - The draws are not disjoint, as far as the notes say: windows of one draw may be windows of another.
   The union of the windows checked was not computed, so no share of each die is claimed; the windows
   that no draw took have not been checked for DRC.

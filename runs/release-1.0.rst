@@ -52,7 +52,7 @@ Limits of this release
 - Every repair after routing routes the whole top again (``runs/r14-wire-eco-top.rst``).
 - The sign-off DRC deck draws 245 of the top's 1,224 windows and 44 of the bank's 216. On the layouts
   of run r16, which rebuilt the release's design from empty with r15's figures, nine more draws of the
-  bank and three more of the top passed (``runs/r16-drc-seeds.rst``); the draws may share windows,
+  bank and five more of the top passed (``runs/r16-drc-seeds.rst``); the draws may share windows,
   their union was not computed, and the windows that no draw took have not been checked for DRC. The
   kit has no antenna rules, and its SRAM macros have no layout and typical timing only, so paths
   through them are estimates.

@@ -44,7 +44,7 @@ both levels (`runs/r15-release-runs.rst`). `signoff/pending` is empty.
   check (`runs/r16-empty-build.rst`). Such a run takes 4 to 7.4 hours at 8 threads, so CI does not run
   it.
 - The sign-off DRC deck draws 245 of the top's 1,224 windows and 44 of the bank's 216. On r16's
-  layouts the DRC check alone ran with other seeds: nine more draws of the bank and three more of the
+  layouts the DRC check alone ran with other seeds: nine more draws of the bank and five more of the
   top, all passing (`runs/r16-drc-seeds.rst`). The draws may share windows and their union was not
   computed; the windows that no draw took have not been checked for DRC.
 
@@ -106,7 +106,7 @@ rows name the runs that fixed the outlines, which r15 keeps.
 | layers | bank M1-M6, top M1-M7, M8 and M9 supply | bank within M6; top within M7, no signal on M8 (sign-off routing check) | r15 |
 | static IR drop | 3% per rail at 1.25 x peak power (0.6% bank, 1.8% top at 1x) | bank 0.26% VDD, 0.24% VSS at 24.75 mW; top 1.01% / 1.43% at 120.6 mW; both levels at 1.25 x 1.594% / 2.085% | r15 sign-off (`runs/r15-ir-peak-workload.rst`) |
 | SRAM power | 3.0 mW per 256x128 and 64x256, 1.0 mW per 256x32 | bank 3.158 to 3.168 mW each (0.2 mW added); top 3.156, 3.155 and 2.967 mW (256x32) | r15 (`make sram-power`) |
-| DRC, LVS | clean | bank: router 0, DRC and LVS pass; top: router 0, DRC passes on the 245 of 1,224 windows that the deck drew, LVS passes; other draws on r16's layouts: bank 9, top 3, all pass | r15, r16 (`runs/r16-drc-seeds.rst`) |
+| DRC, LVS | clean | bank: router 0, DRC and LVS pass; top: router 0, DRC passes on the 245 of 1,224 windows that the deck drew, LVS passes; other draws on r16's layouts: bank 9, top 5, all pass | r15, r16 (`runs/r16-drc-seeds.rst`) |
 | scan | full scan, chains balanced | bank 4 chains, 3,617 flops; top 7 chains of 2,996 to 2,997 and one of 55, 21,030 flops with the banks'; both flushes pass | r15 (`make scan-flush-*`) |
 | four-state reset | no control output unknown | passes on the RTL and the synthesized netlists | r15 (`make xcheck`) |
 | bench, coverage and mutants | sign-off function checks | pass at both levels; every surviving mutant is argued equivalent in `runs/function.rst` | r15, CI |

@@ -330,7 +330,11 @@ Scan chains are stitched by location after global placement. The bank has four c
 flip-flops. The top has eight: chain 7 holds the top's 55 ``pclk`` flip-flops, and chains 0 to 6 share the
 sixteen bank chains and the top's ``clk`` flip-flops so that each holds about 2,997 scan cells (two or three
 bank chains, then top flip-flops up to the mean). No chain mixes clocks, and none ends on a synchronizer's
-first stage.
+first stage. Once the clock tree stands, each chain keeps its flip-flops, its length, its bank segments and
+its last flip-flop, and each run of flip-flops between them is reordered so that the flip-flops of one
+clock leaf follow each other, and the leaves of one parent buffer too. A hop between two leaves carries
+their skew and the derate on both clock paths after they part, which the hold repair otherwise pays for
+with delay. In the bank this took the leaf changes along the four chains from 2,789 to 559.
 
 Power grid
 ----------
@@ -432,6 +436,48 @@ clock-tree database of the rebuilt bank floorplan (two 12 um channels), with thi
 0.28% on VDD and 0.26% on VSS. The top's figures are on the routed top of run r04 with its own grid and
 bump points, and on its placed top with this grid and bump map. Both levels stay estimates until their
 layouts are rebuilt on this grid.
+
+Size
+----
+
+We planned about 26,000 cells for the bank and 17,000 for the top as placed (the architecture plan,
+Units). Synthesis gives the bank 22,945 cells with 3,617 flip-flops and the top 28,652 standard cells with
+6,562 flip-flops. ``make unit-cells`` synthesizes each level again with its hierarchy kept, which counts
+each unit on its own:
+
+=====================  =======  ==========  ============  ==================================================
+unit                   cells    flip-flops  port buffers  main content
+=====================  =======  ==========  ============  ==================================================
+``tlb_bank``           22,945   3,617       4             1,152 valid bits, 768 SRAM data registers, 1,040
+                                                          batch registers, six 64-bit tag compares
+``table_caches``       10,350   2,108       0             768 tag flip-flops, 384 valid bits, 128 clock gates
+``walk_tracker``       7,734    957         0             37 compares of about 72 bits
+``inval_sequencer``    6,772    1,586       1,511         17 unapplied invalidations of 80 bits
+``snoop_decoder``      3,594    980         641           8-entry queue, 128-bit message register
+``request_issue``      2,640    637         244           request port, set index and tag forming
+``response_merge``     1,731    140         1             five 128-bit selects
+``apb_regs``           787      154         0             APB slave and register file
+resets, top glue       32       8           4
+top total              33,644   6,570       2,401         28,652 when synthesized flat
+=====================  =======  ==========  ============  ==================================================
+
+The top's total counts the four bank instances as one cell each. Mapped alone, the top's units need
+4,985 cells more than the flat netlist: 2,397 port buffers, which are
+wires when flat, and inverters that the mapper cannot move across a unit's ports, since the flip-flops
+have inverted outputs only.
+
+The bank is 12% under the plan because ``BATCH_DEPTH`` is 4, not the 8 that the estimate assumed. Each
+batch entry costs 2,775 cells (260 flip-flops in two register sets, two clock gates, a set select and a
+64-bit masked compare against the six rows read), and at a depth of 8 the bank synthesizes to 34,046. The
+top is 69% over, in three units that the estimate did not size. The walk tracker compares every walk
+against each arriving invalidation (12 compares) and also every starting walk against the 8 queued and
+17 unapplied invalidations (25 more). The invalidation sequencer keeps those 17 invalidations (the
+staging batch, a copy of both bank batch sets and five issue stages), 1,360 flip-flops in all. The table
+caches keep the partition-table tags and every valid bit in flip-flops, behind 128 clock gates.
+
+The corrected estimate is therefore 23,000 cells for a bank and 28,700 for the top at synthesis. Placement
+and the clock tree add 7% in the bank and 6% at the top, and hold repair adds its buffers on top of that
+(3,749 in a bank and 11,693 at the top in release 1.0, run r17).
 
 Budgets
 -------

@@ -154,7 +154,7 @@ $(BANK_DIR)/pdn.odb: $(BANK_DIR)/pdn.stamp
 	$(call run,$(BANK_ENV),pdn,$(OPENROAD_RUN) $(SCRIPTS)/pdn.tcl)
 
 $(BANK_DIR)/global_place.stamp: $(BANK_DIR)/pdn.odb FORCE | $(BANK_DIR)/logs
-	$(call stamp,$< flow/sdc/$(BANK).sdc $(SCRIPTS)/load.tcl $(SCRIPTS)/global_place.tcl $(SCRIPTS)/pins.tcl $(SCRIPTS)/pins_$(BANK).tcl $(SCRIPTS)/scan_stitch.tcl,$(BANK_COMMON) $(FLOW_SETTINGS) $(BANK_PLACE) $(LAYOUT_THREADS))
+	$(call stamp,$< flow/sdc/$(BANK).sdc $(SCRIPTS)/load.tcl $(SCRIPTS)/global_place.tcl $(SCRIPTS)/pins.tcl $(SCRIPTS)/pins_$(BANK).tcl $(SCRIPTS)/scan_stitch.tcl $(SCRIPTS)/scan_nets.tcl,$(BANK_COMMON) $(FLOW_SETTINGS) $(BANK_PLACE) $(LAYOUT_THREADS))
 $(BANK_DIR)/global_place.odb: $(BANK_DIR)/global_place.stamp
 	$(call run,$(BANK_ENV),global_place,$(OPENROAD_RUN) $(SCRIPTS)/global_place.tcl)
 	$(call unmatched,$(BANK_DIR)/logs/global_place.log)
@@ -216,7 +216,7 @@ $(TOP_DIR)/pdn.odb: $(TOP_DIR)/pdn.stamp
 	$(call run,$(TOP_ENV),pdn,$(OPENROAD_RUN) $(SCRIPTS)/pdn.tcl)
 
 $(TOP_DIR)/global_place.stamp: $(TOP_DIR)/pdn.odb FORCE | $(TOP_DIR)/logs
-	$(call stamp,$< $(BANK_VIEWS) $(BANK_DIR)/reports/scan_chains.rpt flow/sdc/$(TOP).sdc $(SCRIPTS)/load.tcl $(SCRIPTS)/global_place.tcl $(SCRIPTS)/global_place_$(TOP).tcl $(SCRIPTS)/pins.tcl $(SCRIPTS)/pins_$(TOP).tcl $(SCRIPTS)/scan_stitch.tcl,$(TOP_COMMON) $(FLOW_SETTINGS) $(TOP_PLACE) $(LAYOUT_THREADS))
+	$(call stamp,$< $(BANK_VIEWS) $(BANK_DIR)/reports/scan_chains.rpt flow/sdc/$(TOP).sdc $(SCRIPTS)/load.tcl $(SCRIPTS)/global_place.tcl $(SCRIPTS)/global_place_$(TOP).tcl $(SCRIPTS)/pins.tcl $(SCRIPTS)/pins_$(TOP).tcl $(SCRIPTS)/scan_stitch.tcl $(SCRIPTS)/scan_nets.tcl,$(TOP_COMMON) $(FLOW_SETTINGS) $(TOP_PLACE) $(LAYOUT_THREADS))
 $(TOP_DIR)/global_place.odb: $(TOP_DIR)/global_place.stamp
 	$(call run,$(TOP_ENV),global_place,$(OPENROAD_RUN) $(SCRIPTS)/global_place.tcl)
 	$(call unmatched,$(TOP_DIR)/logs/global_place.log)
@@ -229,10 +229,12 @@ $(TOP_DIR)/place.png: $(TOP_DIR)/place.odb $(SCRIPTS)/image.tcl
 	$(call run,$(TOP_ENV) QT_QPA_PLATFORM=offscreen,image,$(OPENROAD) -no_init -no_splash -exit $(SCRIPTS)/image.tcl)
 
 # LATER STAGES
-# From the clock tree on, both corners are loaded, so that hold is repaired at the fast one. Hold
-# keeps a margin, since a block's hold reads a few ps worse in flat timing than alone, and routing
-# took 8 ps of the bank's 10 ps margin in run r05.
-HOLD_MARGIN ?= 20
+# From the clock tree on, both corners are loaded, so that hold is repaired at the fast one. The
+# hold margins are derived in the design plan (Hold margin): the tree stage repairs to 5 ps on its
+# placement estimate, and the global-route stage to 8 ps on its routes. Release 1.0's flat 20 ps at
+# both stages bought about 70% of the bank's hold buffers (run r17).
+HOLD_MARGIN ?= 8
+TREE_HOLD_MARGIN ?= 5
 
 # The tree is built of SLVT buffers. With LVT ones the bank's latest flop had 346 ps of insertion
 # at the slow corner, against its 300 ps budget, and 300 ps with SLVT.
@@ -244,7 +246,11 @@ TOP_CTS_OPTIONS ?=
 # script, then pads the register tree to the banks' own insertion.
 BANK_CTS_SCRIPT := cts.tcl
 TOP_CTS_SCRIPT := cts_sibuyan_tlb.tcl
-LATE_SETTINGS = CORNERS='slow fast' HOLD_MARGIN=$(HOLD_MARGIN)
+# Hold repair may use the library's delay cells (flow/scripts/hold_repair.tcl), RVT only, the
+# slowest flavour.
+HOLD_CELLS ?= HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+LATE_SETTINGS = CORNERS='slow fast' HOLD_MARGIN=$(HOLD_MARGIN) TREE_HOLD_MARGIN=$(TREE_HOLD_MARGIN) \
+  HOLD_CELLS='$(HOLD_CELLS)'
 
 # Global-route overflows left to the detailed router. The top's central channel carries the banks'
 # request and response buses, and about a thousand overflows stayed there in r03.
@@ -256,12 +262,12 @@ PYTHON_EXE ?= python3
 # $(1) level, $(2) level folder, $(3) settings prefix, $(4) GDS of hardened blocks
 define later_stages
 $(2)/cts.stamp: $(2)/place.odb $$($(3)_LATE_DEPS) $$(FAST_LIBS) FORCE | $(2)/logs
-	$$(call stamp,$$< $$($(3)_LATE_DEPS) flow/sdc/$(1).sdc $(SCRIPTS)/load.tcl $(SCRIPTS)/$$($(3)_CTS_SCRIPT) $(SCRIPTS)/clock_leaves.tcl,$$($(3)_COMMON) $$($(3)_LATE_VIEWS) $$(FLOW_SETTINGS) $$(LATE_SETTINGS) CTS_OPTIONS='$$($(3)_CTS_OPTIONS)' CTS_BUFFERS='$$(CTS_BUFFERS)' $$(LAYOUT_THREADS))
+	$$(call stamp,$$< $$($(3)_LATE_DEPS) flow/sdc/$(1).sdc $(SCRIPTS)/load.tcl $(SCRIPTS)/$$($(3)_CTS_SCRIPT) $(SCRIPTS)/clock_leaves.tcl $(SCRIPTS)/hold_repair.tcl $(SCRIPTS)/scan_order.tcl $(SCRIPTS)/scan_nets.tcl,$$($(3)_COMMON) $$($(3)_LATE_VIEWS) $$(FLOW_SETTINGS) $$(LATE_SETTINGS) CTS_OPTIONS='$$($(3)_CTS_OPTIONS)' CTS_BUFFERS='$$(CTS_BUFFERS)' $$(LAYOUT_THREADS))
 $(2)/cts.odb: $(2)/cts.stamp
 	$$(call run,$$($(3)_ENV) $$($(3)_LATE_VIEWS) $$(LATE_SETTINGS) CTS_OPTIONS='$$($(3)_CTS_OPTIONS)' CTS_BUFFERS='$$(CTS_BUFFERS)',cts,$$(OPENROAD_RUN) $(SCRIPTS)/$$($(3)_CTS_SCRIPT))
 
 $(2)/global_route.stamp: $(2)/cts.odb FORCE | $(2)/logs
-	$$(call stamp,$$< $$($(3)_LATE_DEPS) flow/sdc/$(1).sdc $(SCRIPTS)/load.tcl $(SCRIPTS)/global_route.tcl $(wildcard $(SCRIPTS)/global_route_$(1).tcl) $(SCRIPTS)/violations.tcl $(SCRIPTS)/routing_layers.tcl,$$($(3)_COMMON) $$($(3)_LATE_VIEWS) $$(FLOW_SETTINGS) $$(LATE_SETTINGS) MAX_OVERFLOW=$$($(3)_MAX_OVERFLOW) $$(LAYOUT_THREADS))
+	$$(call stamp,$$< $$($(3)_LATE_DEPS) flow/sdc/$(1).sdc $(SCRIPTS)/load.tcl $(SCRIPTS)/global_route.tcl $(wildcard $(SCRIPTS)/global_route_$(1).tcl) $(SCRIPTS)/hold_repair.tcl $(SCRIPTS)/violations.tcl $(SCRIPTS)/routing_layers.tcl,$$($(3)_COMMON) $$($(3)_LATE_VIEWS) $$(FLOW_SETTINGS) $$(LATE_SETTINGS) MAX_OVERFLOW=$$($(3)_MAX_OVERFLOW) $$(LAYOUT_THREADS))
 $(2)/global_route.odb: $(2)/global_route.stamp
 	$$(call run,$$($(3)_ENV) $$($(3)_LATE_VIEWS) $$(LATE_SETTINGS) MAX_OVERFLOW=$$($(3)_MAX_OVERFLOW),global_route,$$(OPENROAD_RUN) $(SCRIPTS)/global_route.tcl)
 
@@ -279,7 +285,7 @@ $(2)/eco.odb: $(2)/eco.stamp
 
 # Or with new cells, where slew or hold needs them, and the changed nets are routed again.
 $(2)/route_repair.stamp: $(2)/route.odb FORCE | $(2)/logs
-	$$(call stamp,$$< $$($(3)_LATE_DEPS) flow/sdc/$(1).sdc $(SCRIPTS)/load.tcl $(SCRIPTS)/route_repair.tcl $(SCRIPTS)/violations.tcl $(SCRIPTS)/routing_layers.tcl,$$($(3)_COMMON) $$($(3)_LATE_VIEWS) $$(FLOW_SETTINGS) $$(LATE_SETTINGS) $$(LAYOUT_THREADS))
+	$$(call stamp,$$< $$($(3)_LATE_DEPS) flow/sdc/$(1).sdc $(SCRIPTS)/load.tcl $(SCRIPTS)/route_repair.tcl $(SCRIPTS)/hold_repair.tcl $(SCRIPTS)/violations.tcl $(SCRIPTS)/routing_layers.tcl,$$($(3)_COMMON) $$($(3)_LATE_VIEWS) $$(FLOW_SETTINGS) $$(LATE_SETTINGS) $$(LAYOUT_THREADS))
 $(2)/route_repair.odb: $(2)/route_repair.stamp
 	$$(call run,$$($(3)_ENV) $$($(3)_LATE_VIEWS) $$(LATE_SETTINGS),route_repair,$$(OPENROAD_RUN) $(SCRIPTS)/route_repair.tcl)
 

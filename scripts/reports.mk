@@ -215,3 +215,97 @@ ir-record-selftest:
 .PHONY: slvt-share slvt-share-selftest sram-power sram-power-selftest bump-map bump-map-selftest \
   bump-table bump-table-check bump-table-selftest \
   ir-early ir-early-selftest ir-record ir-record-selftest
+
+# HOLD CENSUS
+# Every hold buffer of a level's final database, by path class, by the mode that needs it and by
+# what it covers (scripts/hold_census.py explains the split), at the fast corner, from the final
+# netlist and parasitics. Four timer sessions a level: func and shift, with and without derates.
+CENSUS_DIR := $(BUILD_DIR)/census
+CENSUS_THREADS ?= 4
+HOLD_CENSUS_MARGIN ?= $(HOLD_MARGIN)
+census_libs = $(call corner_libs,$(1),fast) $(if $(filter $(TOP),$(2)),$(BANK_DIR)/views/$(BANK)_fast.lib)
+# $(1) level, $(2) mode, $(3) derate (1 or 0), $(4) 1 to write the buffer table
+hold_census = LIBS='$(call census_libs,$(2),$(1))' NETLIST=$(BUILD_DIR)/$(1)/final.v \
+  SPEF=$(BUILD_DIR)/$(1)/final.spef SDC=flow/sdc/$(1).sdc LEVEL=$(1) MODE=$(2) DERATE=$(3) \
+  WRITE_BUFFERS=$(4) OUT_DIR=$(CENSUS_DIR)/$(1) $(STA) -threads $(CENSUS_THREADS) -no_init -no_splash -exit \
+  scripts/hold_census.tcl > $(CENSUS_DIR)/$(1)/$(2)_$(3).log 2>&1
+
+hold-census-%: $(FAST_LIBS) $(call shift_libs,$(FAST_LIBS))
+	$(call need,$(BUILD_DIR)/$*/final.v $(BUILD_DIR)/$*/final.spef)
+	@mkdir -p $(CENSUS_DIR)/$*
+	$(call hold_census,$*,func,1,1) || { tail -5 $(CENSUS_DIR)/$*/func_1.log; exit 1; }
+	@status=0; \
+	  ( $(call hold_census,$*,func,0,0) ) & a=$$!; ( $(call hold_census,$*,shift,1,0) ) & b=$$!; \
+	  ( $(call hold_census,$*,shift,0,0) ) & c=$$!; \
+	  for job in $$a $$b $$c; do wait $$job || status=1; done; \
+	  if [ $$status = 1 ]; then tail -5 $(CENSUS_DIR)/$*/*.log; exit 1; fi
+	set -o pipefail; $(PYTHON) scripts/hold_census.py $* $(CENSUS_DIR)/$* $(HOLD_CENSUS_MARGIN) \
+	  | tee $(CENSUS_DIR)/$*/census.rst
+
+hold-census: hold-census-$(BANK) hold-census-$(TOP)
+
+# HOLD DRIFT
+# Hold slack of every timing-check pin on the tree stage's estimate against the routed, extracted
+# final database, at the fast corner in func mode: how far routing moves hold slack, which the
+# hold margin must cover.
+# $(1) level, $(2) stage, $(3) database, $(4) environment
+hold_slack = $(4) CORNERS=fast STAGE=$(2) ODB=$(3) SPEF=$(BUILD_DIR)/$(1)/final.spef \
+  OUT=$(CENSUS_DIR)/$(1)/slack_$(2).txt $(OPENROAD) -no_init -no_splash -exit -threads $(CENSUS_THREADS) \
+  scripts/hold_slack.tcl > $(CENSUS_DIR)/$(1)/slack_$(2).log 2>&1
+
+hold-drift-%: $(FAST_LIBS)
+	$(call need,$(BUILD_DIR)/$*/cts.odb $(BUILD_DIR)/$*/final.odb $(BUILD_DIR)/$*/final.spef)
+	@mkdir -p $(CENSUS_DIR)/$*
+	@status=0; \
+	  ( $(call hold_slack,$*,cts,$(BUILD_DIR)/$*/cts.odb,env $(if $(filter $(TOP),$*),$(TOP_ENV) $(TOP_LATE_VIEWS),$(BANK_ENV)) THREADS=$(CENSUS_THREADS)) ) & a=$$!; \
+	  ( $(call hold_slack,$*,final,$(BUILD_DIR)/$*/final.odb,env $(if $(filter $(TOP),$*),$(TOP_ENV) $(TOP_REPORT_VIEWS),$(BANK_ENV)) THREADS=$(CENSUS_THREADS)) ) & b=$$!; \
+	  for job in $$a $$b; do wait $$job || status=1; done; \
+	  if [ $$status = 1 ]; then tail -5 $(CENSUS_DIR)/$*/slack_*.log; exit 1; fi
+	set -o pipefail; $(PYTHON) scripts/hold_drift.py $* $(CENSUS_DIR)/$*/slack_cts.txt \
+	  $(CENSUS_DIR)/$*/slack_final.txt | tee $(CENSUS_DIR)/$*/drift.rst
+
+.PHONY: hold-census
+
+# HOLD BUFFERS
+# The hold buffers of each routed level against release 1.1's budget: 1,000 in a bank and 3,000 at
+# the top. The self-test must see the check fail on a budget below the count and on a missing
+# netlist.
+BANK_HOLD_BUFFERS_MAX ?= 1000
+TOP_HOLD_BUFFERS_MAX ?= 3000
+HOLD_BUDGET = $(PYTHON) scripts/hold_budget.py
+
+hold-budget:
+	$(call need,$(BANK_DIR)/final.v $(TOP_DIR)/final.v)
+	set -o pipefail; status=0; \
+	  $(HOLD_BUDGET) $(BANK) $(BANK_DIR)/final.v $(BANK_HOLD_BUFFERS_MAX) || status=1; \
+	  $(HOLD_BUDGET) $(TOP) $(TOP_DIR)/final.v $(TOP_HOLD_BUFFERS_MAX) || status=1; \
+	  exit $$status
+
+hold-budget-selftest:
+	$(call need,$(BANK_DIR)/final.v)
+	$(call expect_failure,$(REPORTS_DIR)/selftest/hold_budget_low.log,\
+	  $(HOLD_BUDGET) $(BANK) $(BANK_DIR)/final.v 0,over the budget of 0)
+	$(call expect_failure,$(REPORTS_DIR)/selftest/hold_budget_missing.log,\
+	  $(HOLD_BUDGET) $(BANK) $(REPORTS_DIR)/selftest/absent.v 1000,cannot read)
+
+.PHONY: hold-budget hold-budget-selftest
+
+# CELLS BY UNIT
+# Each level is synthesized again with its hierarchy kept, in a folder of its own, so that the
+# flow's netlist and stamps stay as they are. Units mapped alone need more cells than in the flat
+# netlist: port buffers, and inversions that the mapper cannot move across a unit's ports.
+UNITS_DIR := $(BUILD_DIR)/units
+UNIT_CELLS = $(PYTHON) scripts/unit_cells.py
+
+$(UNITS_DIR)/%/unit_stat.rpt: $(TOP_RTL) $(SLOW_LIBS) scripts/unit_cells.tcl
+	@mkdir -p $(@D)
+	env $(if $(filter $(BANK),$*),$(BANK_ENV),$(TOP_ENV)) UNIT_DIR=$(@D) YOSYS_MAX_THREADS=$(THREADS) \
+	  $(YOSYS) -c scripts/unit_cells.tcl > $(@D)/unit_cells.log 2>&1 || { tail -20 $(@D)/unit_cells.log; exit 1; }
+
+unit-cells: $(UNITS_DIR)/$(BANK)/unit_stat.rpt $(UNITS_DIR)/$(TOP)/unit_stat.rpt
+	set -o pipefail; for level in $(BANK) $(TOP); do \
+	  $(UNIT_CELLS) $(UNITS_DIR)/$$level/unit_stat.rpt $(UNITS_DIR)/$$level/port_buffers.rpt \
+	    | tee $(UNITS_DIR)/$$level/unit_cells.rst || exit 1; \
+	done
+
+.PHONY: unit-cells

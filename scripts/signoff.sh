@@ -48,12 +48,12 @@ step "top sign-off" signoff_level sibuyan_tlb
 
 # PROJECT CHECKS
 for target in check-final-targets scan-flush-bank scan-flush-top xcheck flat-timing clock-insertion \
-    slvt-share sram-power bump-table-check; do
+    slvt-share sram-power bump-table-check hold-budget; do
     step "$target" make THREADS="$threads" "$target"
 done
 for target in check-targets-selftest scan-flush-selftest xcheck-selftest flat-timing-selftest \
     clock-insertion-selftest slvt-share-selftest sram-power-selftest bump-map-selftest bump-table-selftest \
-    ir-record-selftest; do
+    ir-record-selftest hold-budget-selftest; do
     step "$target" make THREADS="$threads" "$target"
 done
 

@@ -38,6 +38,28 @@ proc sinks_of {net} {
     return $sinks
 }
 
+# Takes out the tree builder's latency-balancing buffers (delaybuf_*), each load going to the
+# buffer's input net. Returns their number.
+proc remove_delay_buffers {} {
+    set removed 0
+    foreach inst [$::block getInsts] {
+        if {[string match delaybuf_* [$inst getName]]} {
+            set input [[$inst findITerm A] getNet]
+            set output [[$inst findITerm Y] getNet]
+            foreach iterm [$output getITerms] {
+                if {[$iterm getInst] ne $inst} {
+                    $iterm disconnect
+                    $iterm connect $input
+                }
+            }
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $output
+            incr removed
+        }
+    }
+    return $removed
+}
+
 proc place_near {inst x y} {
     set core [$::block getCoreArea]
     set master [$inst getMaster]

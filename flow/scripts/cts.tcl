@@ -61,20 +61,7 @@ set clock_net [[$block findBTerm clk] getNet]
 # DELAY BUFFERS
 # The tree builder's latency balancing put two or three delay buffers too many ahead of some clock
 # gates (70 ps late in run r04). They are taken out, and the branches are balanced below instead.
-foreach inst [$block getInsts] {
-    if {[string match delaybuf_* [$inst getName]]} {
-        set input [[$inst findITerm A] getNet]
-        set output [[$inst findITerm Y] getNet]
-        foreach iterm [$output getITerms] {
-            if {[$iterm getInst] ne $inst} {
-                $iterm disconnect
-                $iterm connect $input
-            }
-        }
-        odb::dbInst_destroy $inst
-        odb::dbNet_destroy $output
-    }
-}
+remove_delay_buffers
 
 # SRAM LEAF BUFFERS
 # Each SRAM clock pin gets a buffer of the register tree's leaf size beside it, driven from the net
@@ -307,18 +294,29 @@ detailed_placement
 estimate_parasitics -placement
 report_clock_skew -setup > $level_dir/reports/cts_skew.rpt
 
+# SCAN ORDER
+# The chains are reordered along the tree's leaves (scan_order.tcl) before hold is repaired.
+source flow/scripts/scan_order.tcl
+set file [open $level_dir/reports/scan_order.rpt w]
+puts $file [join $::scan_order_report \n]
+close $file
+detailed_placement
+estimate_parasitics -placement
+
 # REPAIR
 # Hold is repaired with margin, since the block's hold reads a few ps worse in flat timing than
 # alone. The test controls are freed as in placement, so that the shift paths get hold repair too.
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin 10 -repair_tns 100 -max_utilization 80
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization 80 -max_buffer_percent 30
+source flow/scripts/hold_repair.tcl
+repair_hold -hold_margin $::env(TREE_HOLD_MARGIN) -max_utilization 80 -max_buffer_percent 30
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 
 write_db $level_dir/cts.odb
+write_hold_slacks $level_dir/reports/cts_hold_slack.txt
 
 # REPORTS
 set reports $level_dir/reports

@@ -46,13 +46,14 @@ clock_tree_synthesis -buf_list $buffers -root_buf [lindex $buffers end] -sink_cl
     -sink_clustering_size 12 -sink_clustering_max_diameter 30 \
     -repair_clock_nets -apply_ndr none {*}$::env(CTS_OPTIONS)
 
+source flow/scripts/clock_leaves.tcl
+
 # BRANCH SINKS
 # The tree builder hangs a few registers on a branch net, one buffer level above their neighbours:
 # in run r10 the port register u_request_issue.entry[0] sat on a branch of the port clock gate's
 # subtree and was clocked 80.7 ps before the port registers' mean at SS. Each register on a net
 # that also drives tree buffers moves to the leaf below that net whose driver is nearest. The tree
 # builder's dummy loads, cells without an output net, stay where it put them, and are no branch.
-source flow/scripts/clock_leaves.tcl
 proc tree_buffers_of {net} {
     set buffers {}
     foreach iterm [$net getITerms] {
@@ -396,6 +397,87 @@ while {[mean_arrival $flop_clock_pins] < [balance_target] - 10.0 && $pads < 40} 
 detailed_placement
 estimate_parasitics -placement
 
+# GATE BRANCHES
+# The tree builder balances a clock gate's branch against the register tree by delay buffers ahead
+# of the gate, coarsely: on r16's tree the gates' registers came out at 490 to 551 ps against the
+# register tree's 513 ps at SS, and release 1.0's hold census found most of the top's functional
+# hold buffers on paths between a gate's registers and the register tree or the SRAMs hung on it.
+# Each gate's branch that is early by more than half a BUFx4 (11 ps) against the register tree's
+# mean gets a BUFx4 ahead of its gate, round by round. Two ways of treating the late branches were
+# tried on r16's placement and dropped: moving a late gate's clock pin one level up the tree loaded
+# the upper nets, and the gates' median rose from 513 to 566 ps; taking the tree builder's delay
+# buffers out, as the bank does, left the gates with the deepest subtrees (the request port's, 220
+# registers, and the invalidation batches', 346 each) 85 to 125 ps after the register tree.
+proc gate_branches {} {
+    set branches {}
+    set gates {}
+    foreach net [clock_nets $::clock_net 1] {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+                lappend gates [$iterm getInst]
+            }
+        }
+    }
+    foreach inst [lsort -unique $gates] {
+        set pins {}
+        foreach net [clock_nets [[$inst getFirstOutput] getNet] 1] {
+            foreach iterm [sinks_of $net] {
+                if {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+                    lappend pins [get_pins [[$iterm getInst] getName]/CLK]
+                }
+            }
+        }
+        if {[llength $pins]} {
+            lappend branches [list $inst $pins]
+        }
+    }
+    return $branches
+}
+proc register_tree_pins {} {
+    set pins {}
+    set root [$::block findNet [$::clock_net getName]_regs]
+    if {$root eq "NULL"} {
+        error "no register tree root [$::clock_net getName]_regs"
+    }
+    foreach net [clock_nets $root 0] {
+        foreach iterm [sinks_of $net] {
+            if {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+                lappend pins [get_pins [[$iterm getInst] getName]/CLK]
+            }
+        }
+    }
+    return $pins
+}
+set gate_pads 0
+set gate_tolerance 11.0
+set register_pins [register_tree_pins]
+for {set round 0} {$round < 6} {incr round} {
+    set target [mean_arrival $register_pins]
+    set changed 0
+    foreach branch [gate_branches] {
+        lassign $branch inst pins
+        set mean [mean_arrival $pins]
+        set clock_pin [$inst findITerm CLK]
+        if {$mean < $target - $gate_tolerance} {
+            lassign [$clock_pin getAvgXY] found x y
+            insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -load_pins [list [get_pins [$inst getName]/CLK]] \
+                -buffer_name clk_gatepad_$gate_pads -net_name clk_gatepad_net_$gate_pads \
+                -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+            incr gate_pads
+            incr changed
+            puts [format "round %d: gate %s (%d registers) at %.1f ps, target %.1f ps: padded" $round \
+                [$inst getName] [llength $pins] $mean $target]
+        }
+    }
+    if {!$changed} {
+        break
+    }
+    estimate_parasitics -placement
+}
+puts "gate branches: $gate_pads pad buffers"
+detailed_placement
+estimate_parasitics -placement
+
 # EARLY LEAVES
 # A leaf whose registers are clocked well before the others gets delay buffers ahead of its driver.
 # In run r10 the pclk tree builder's H-tree hung the eleven APB registers in the north strip on a
@@ -483,6 +565,7 @@ puts $file [format "target_ps %.1f" [balance_target]]
 puts $file [format "flop_mean_arrival_ps %.1f" [mean_arrival $flop_clock_pins]]
 puts $file "pad_buffers $pads"
 puts $file "leaf_pad_buffers clk $clk_leaf_pads pclk $pclk_leaf_pads"
+puts $file "gate_pad_buffers $gate_pads"
 foreach root [list $clock_net [[$block findBTerm pclk] getNet]] {
     set arrivals [lmap leaf [leaf_arrivals $root] {lindex $leaf 1}]
     puts $file [format "%s_leaf_mean_arrival_ps min %.1f max %.1f over %d leaves" [$root getName] \
@@ -494,19 +577,30 @@ foreach pin $bank_clock_pins {
 close $file
 report_clock_skew -setup > $reports/cts_skew.rpt
 
+# SCAN ORDER
+# The chains are reordered along the tree's leaves (scan_order.tcl) before hold is repaired.
+source flow/scripts/scan_order.tcl
+set file [open $level_dir/reports/scan_order.rpt w]
+puts $file [join $::scan_order_report \n]
+close $file
+detailed_placement
+estimate_parasitics -placement
+
 # REPAIR
 # Hold is repaired with margin, and the test controls are freed so that shift paths get repair too.
 # The top needs about a third of its cell count in hold buffers here, and a cap of 30% stopped one
 # placement's repair at 11,297 buffers and -61.2 ps, so the cap is 40%.
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin 10 -repair_tns 100 -max_utilization 80
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization 80 -max_buffer_percent 40
+source flow/scripts/hold_repair.tcl
+repair_hold -hold_margin $::env(TREE_HOLD_MARGIN) -max_utilization 80 -max_buffer_percent 40
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 
 write_db $level_dir/cts.odb
+write_hold_slacks $level_dir/reports/cts_hold_slack.txt
 
 # REPORTS
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \

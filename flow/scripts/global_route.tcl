@@ -76,12 +76,13 @@ set congestion {-allow_congestion -congestion_iterations 15}
 # setup margin covers what legalization and detailed routing took from the bank in run r05: -2.6 ps
 # at the end of repair, -27.1 ps after legalization and -47.4 ps routed. The slew margin covers
 # the routed bank's 16 pins over the limit, against 8 at global route.
+source flow/scripts/hold_repair.tcl
 proc repair_on_global_routes {} {
     unset_case_analysis [get_ports {scan_en test_mode}]
     repair_design -slew_margin 15 -cap_margin 10 -max_utilization 80
     repair_timing -setup -setup_margin 25 -repair_tns 50 -max_iterations 500 -max_utilization 80 \
         -verbose
-    repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_iterations 300 -max_utilization 80 \
+    repair_hold -hold_margin $::env(HOLD_MARGIN) -max_iterations 300 -max_utilization 80 \
         -max_buffer_percent 10 -verbose
     set_case_analysis 0 [get_ports {scan_en test_mode}]
 }
@@ -103,6 +104,7 @@ set overflow [check_overflow]
 estimate_parasitics -global_routing
 
 write_db $level_dir/global_route.odb
+write_hold_slacks $level_dir/reports/global_route_hold_slack.txt
 
 # REPORTS
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \

@@ -96,7 +96,7 @@ proc repair_hold_on_routed_parasitics {} {
         read_spef -corner $corner ${prefix}_$corner.spef
     }
     unset_case_analysis [get_ports {scan_en test_mode}]
-    repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 25 -max_utilization 80 \
+    repair_hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 25 -max_utilization 80 \
         -max_buffer_percent 30 -verbose
     set_case_analysis 0 [get_ports {scan_en test_mode}]
     global_route -end_incremental {*}$::congestion

@@ -63,7 +63,8 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin 10 -repair_tns 100 -max_iterations 300 -max_utilization 85 \
     -skip_buffer_removal -verbose
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_timing -hold -hold_margin 5 -setup_margin 5 -max_utilization 85 -max_buffer_percent 2 \
+source flow/scripts/hold_repair.tcl
+repair_hold -hold_margin 5 -setup_margin 5 -max_utilization 85 -max_buffer_percent 2 \
     -verbose
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 

@@ -42,7 +42,8 @@ opt
 setundef -zero
 
 # LOGIC MAPPING
-# The delay-oriented ABC script with all three flavours, aimed at the clock period.
+# The delay-oriented ABC script with all three flavours. The script has no {D}, so the period given
+# with -D does not steer the mapping.
 set constraints $out_dir/abc.constr
 set file [open $constraints w]
 puts $file "set_driving_cell $::env(SYNTH_DRIVER)"

@@ -244,6 +244,25 @@ checks against the bank's timing view, and flat timing, cover that assumption. W
 routed inputs still missed setup by 11 ps once their hold was repaired, and the outputs missed in shift
 (run r05), which is why every port keeps 122 ps.
 
+Hold margin
+~~~~~~~~~~~
+
+Hold is repaired twice before routing, at the clock-tree stage on the placement estimate and at the
+global-route stage on the global routes, and each repair keeps a margin for the drift from its estimate
+to the extracted route. The pins that a repair leaves near its margin decide it. On the bank of run r20,
+of the pins that the tree stage left under 40 ps, 1% lost 9.7 ps or more by the route and the worst 22.4
+ps. Of those that the global-route stage left under 40 ps, 1% lost 6.9 ps or more, 0.1% 10.6 ps, and the
+worst 13.5 ps. Release 1.0's bank and top drifted alike from the tree stage (1% at -10.9 and -9.1 ps,
+run r17).
+
+The tree stage therefore repairs to 5 ps only, since the global-route stage repairs again with the
+better estimate, and the global-route stage to 8 ps, which covers the drift of all but the worst 1% of
+its pins near the margin. A pin beyond that would show as a hold miss at sign-off; the bank of run r20
+ended with +6.6 ps of hold at FF. Release 1.0 kept 20 ps at both stages, and the census of its final
+databases (run r17) found that this margin alone bought 70% of the bank's hold buffers and 45% of the
+top's. A bank's hold reads a few ps worse in flat timing than alone, which the flat timing check
+covers.
+
 Floorplan
 ---------
 

@@ -307,7 +307,9 @@ $(2)/final.stamp: $(2)/$($(3)_FINAL_SOURCE).odb $$($(3)_REPORT_DEPS) FORCE | $(2
 	$$(call stamp,$$< $$($(3)_REPORT_DEPS) flow/sdc/$(1).sdc $(SCRIPTS)/load.tcl $(SCRIPTS)/final.tcl,$$($(3)_COMMON) $$($(3)_REPORT_VIEWS) $$(FLOW_SETTINGS) $$(LATE_SETTINGS) FINAL_SOURCE=$($(3)_FINAL_SOURCE) $$(LAYOUT_THREADS))
 $(2)/final.odb: $(2)/final.stamp
 	$$(call run,$$($(3)_ENV) $$($(3)_REPORT_VIEWS) $$(LATE_SETTINGS) FINAL_SOURCE=$($(3)_FINAL_SOURCE),final,$$(OPENROAD_RUN) $(SCRIPTS)/final.tcl)
-$(2)/final.def $(2)/final.v $(2)/final.spef: $(2)/final.odb
+# The final stage writes these beside its database. The empty recipe makes make read their dates
+# again once the database is remade; without it a rebuilt layout kept the GDS of the run before.
+$(2)/final.def $(2)/final.v $(2)/final.spef: $(2)/final.odb ;
 
 # The layer table's LEF paths count from the DEF's folder, so it is made beside the DEF. The SRAMs
 # have no layout in the kit and stay empty cells in the stream.

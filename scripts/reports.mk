@@ -309,3 +309,16 @@ unit-cells: $(UNITS_DIR)/$(BANK)/unit_stat.rpt $(UNITS_DIR)/$(TOP)/unit_stat.rpt
 	done
 
 .PHONY: unit-cells
+
+# The same from the files that the tree and global-route stages write of their own timing
+# (reports/*_hold_slack.txt, both corners loaded), against the routed, extracted final database.
+hold-drift-stages-%: $(FAST_LIBS)
+	$(call need,$(BUILD_DIR)/$*/reports/cts_hold_slack.txt $(BUILD_DIR)/$*/reports/global_route_hold_slack.txt \
+	  $(BUILD_DIR)/$*/final.odb $(BUILD_DIR)/$*/final.spef)
+	@mkdir -p $(CENSUS_DIR)/$*
+	$(call hold_slack,$*,final,$(BUILD_DIR)/$*/final.odb,env $(if $(filter $(TOP),$*),$(TOP_ENV) $(TOP_REPORT_VIEWS),$(BANK_ENV)) THREADS=$(CENSUS_THREADS)) \
+	  || { tail -5 $(CENSUS_DIR)/$*/slack_final.log; exit 1; }
+	set -o pipefail; for stage in cts global_route; do \
+	  $(PYTHON) scripts/hold_drift.py $* $(BUILD_DIR)/$*/reports/$${stage}_hold_slack.txt \
+	    $(CENSUS_DIR)/$*/slack_final.txt | tee $(CENSUS_DIR)/$*/drift_$$stage.rst || exit 1; \
+	done

@@ -30,7 +30,13 @@ line as ``<locked limits>``. Release 1.0, the design at ``88839d8`` with r15's f
 ``runs/release-1.0.rst``. In r16 the two rows are the sign-off runs of a second ``make signoff`` from an
 empty build folder, at ``1c1ec2c`` (the release's design), on a machine with an empty build cache, read as in r11
 (``runs/r16-empty-build.rst``); its sign-off figures equal r15's. The sign-off DRC deck's other draws
-of windows on r16's layouts are in ``runs/r16-drc-seeds.rst``.
+of windows on r16's layouts are in ``runs/r16-drc-seeds.rst``. Run r17 counted release 1.0's hold
+buffers by cause on r16's final databases and built nothing (``runs/r17-hold-census.rst``). The r18
+rows are two bank runs in build folders of their own, each from synthesis, with the flow's own final
+figures and, for b1, its sign-off run's (``runs/r18-bank-hold.rst``). The r19 row is the top's global
+route in a build of its own (``runs/r19-top-hold.rst``), with the flow's own figures at the end of that
+stage. Run r20 rebuilt both levels with the flow of release 1.1's candidate in the working build folder
+(``runs/r20-release-candidate.rst``); the bank row is its sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -355,3 +361,43 @@ of windows on r16's layouts are in ``runs/r16-drc-seeds.rst``.
      - 0 (router), sign-off DRC passes
      - 45,226
      - 359.80 x 332.64
+   * - r18 b0
+     - tlb_bank
+     - routed, delay cells for hold and margins of 5 and 8 ps; 976 hold buffers; not signed off (routed hold and slew missed)
+     - +0.7 (flow)
+     - 0
+     - -2.2 (FF, flow)
+     - 0
+     - 0
+     - not counted
+     - 173.34 x 115.56
+   * - r18 b1
+     - tlb_bank
+     - routed, b0 and the scan order by clock leaf; 94 hold buffers; sign-off 26 passed, failed routing (one router marker) and record
+     - +1.97 (sign-off)
+     - 0
+     - +6.55
+     - 0
+     - 1 (router)
+     - 25,251
+     - 173.34 x 115.56
+   * - r19 t1
+     - sibuyan_tlb
+     - global route, b1's flow with the early clock-gate branches padded; 921 hold buffers
+     - -41.4 (flow, a shift path at the func period)
+     - -46.9
+     - +6.5 (FF, flow)
+     - 8
+     - not routed
+     - not counted
+     - 359.80 x 332.64
+   * - r20
+     - tlb_bank
+     - rebuilt with the release 1.1 candidate's flow in the working build folder; 94 hold buffers; SIGNOFF PASS, 28 passed with ``lock``, figures recorded (``runs/r20-release-candidate.rst``)
+     - +2.66 (sign-off)
+     - 0
+     - +6.59
+     - 0
+     - 0
+     - 25,251
+     - 173.34 x 115.56

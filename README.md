@@ -16,6 +16,19 @@ records are in `runs/`.
 
 ## Status
 
+Release 1.1 is in progress: the same RTL and testbench, with hold repaired at its causes. Release 1.0
+stays at commit `88839d8`, with the figures below; `git checkout 88839d8 && make THREADS=8 signoff`
+from an empty build folder rebuilds it. The census of its hold buffers (`runs/r17-hold-census.rst`)
+found 93% of a bank's 3,749 and 69% of the top's 11,693 on scan hops, and most of the rest bought by the
+flow's flat 20 ps hold margin. The flow now reorders each scan chain along the clock tree's leaves
+(`flow/scripts/scan_order.tcl`), lets hold repair use the library's delay cells
+(`flow/scripts/hold_repair.tcl`), repairs hold to 5 ps at the tree stage and 8 ps at global route, as
+derived in `doc/plan.rst` (Hold margin), and pads the top's early clock-gate branches. Run r20 rebuilt
+the bank with it: 94 hold buffers, SIGNOFF PASS, setup +2.7 ps at SS, hold +6.6 ps at FF and 24.68 mW
+(`runs/r20-release-candidate.rst`). The top's global route in the same flow has 921 hold buffers
+(`runs/r19-top-hold.rst`); its routed layout and sign-off, and the release run from an empty build
+folder, are not done yet. `make hold-budget` holds each level to 1,000 and 3,000 hold buffers.
+
 Release 1.0 is the design at commit `88839d8` (`runs/release-1.0.rst`). Both levels are signed off.
 Run r15, `make THREADS=8 signoff` from an empty build folder in a fresh clone of that commit, rebuilt
 both levels from RTL and ended with `23 passed, 0 failed`: SIGNOFF PASS at each level and every project
@@ -143,6 +156,10 @@ Other targets:
 | `make bump-table`, `make bump-table-check` | the bump table (`doc/bumps.rst`) and picture (`runs/sibuyan_tlb_bumps.png`) from the sign-off supply sources, and the check that the committed ones match them |
 | `make ir-early` | the static drop of each placed grid against its level's share, fed at the bump pads |
 | `make ir-record IR_RUNS="tlb_bank:r11 sibuyan_tlb:r11"` | the power, drop per rail at own power and at 1.25 times, and drop map of each named level's sign-off run, for the IR record in `runs/` |
+| `make hold-census HOLD_CENSUS_MARGIN=20` | every hold buffer of both final databases by path class, mode and cause, at the margin that the layout was repaired with (`runs/r17-hold-census.rst`) |
+| `make hold-drift-LEVEL`, `make hold-drift-stages-LEVEL` | the drift of hold slack from the tree stage's (and the global-route stage's) estimate to the routed level |
+| `make hold-budget` | the hold buffers of each final netlist against 1,000 a bank and 3,000 at the top |
+| `make unit-cells` | each level synthesized again with its hierarchy kept, and its cells by unit (`doc/plan.rst`, Size) |
 | `make model` | the Murphi models of the protocol and the bank pipeline (outside CI) |
 | `make pictures` | the small layout pictures in `runs/` |
 

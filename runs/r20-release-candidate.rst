@@ -44,3 +44,27 @@ Hold drift on this bank (``make hold-drift-stages-tlb_bank``): of the pins that 
 40 ps, 1% lost 9.7 ps or more by the route and the worst 22.4 ps; of those that the global-route stage
 left under 40 ps, 1% lost 6.9 ps or more, 0.1% 10.6 ps and the worst 13.5 ps. The design plan derives
 the margins from these (Hold margin).
+
+Top
+---
+
+The top's tree stage and global route equal run t1's (``runs/r19-top-hold.rst``): 813 hold buffers at
+the tree stage, 921 after global route, setup -41.4 ps and hold +6.5 ps in the flow's own figures, 8
+overflows. The detailed route (1,782 s) left 3 markers, which the route repair routes again. The route
+repair then stopped in its legalization::
+
+    [INFO DPL-0034] Detailed placement failed on the following 1 instances:
+    [INFO DPL-0035]  wire11742
+    [ERROR DPL-0036] Detailed placement failed.
+
+The repair holds every cell that it did not add or resize, and a buffer that it put on a long net could
+not be placed within 500 sites and 100 rows of where it stood. The scan order had made such nets. It
+ordered a run's leaf groups by their mean position in the stitched chain, so a run that follows a bank
+segment could begin far from the bank's scan-out pin: the longest Q-to-SI links of the tree stage were
+455.8 um (``u_bank3`` to ``tc_req_entry[103]``) and 454.9 um, 43 links were over 60 um against 12
+before the reorder, and the top's links added up to 33,975 um against 15,252 um. The groups now come in
+the order in which the stitched chain first reached them, so that a run starts beside its feed. Run on
+b0's bank tree, where the chains were still as stitched, it kept the 559 leaf changes and gave 20,409 um
+of links (each measured from the link's driver to the SI pin), where r20's bank had 22,525 um with the
+mean order.
+Both levels are rebuilt with it in run r21; the bank's sign-off above is on the first order.

@@ -5,8 +5,11 @@
 # the hold repair paid for with buffers: in release 1.0's census most hold buffers sat on scan
 # hops. Once the tree stands, each chain keeps its flops, its length, its block segments and its
 # last flop, and each run of flops between them is reordered so that the flops of one leaf follow
-# each other, and the leaves of one parent buffer follow each other. Groups keep the order of
-# their mean position in the stitched chain, which followed the layout, so the hops stay short.
+# each other, and the leaves of one parent buffer follow each other. Groups come in the order in
+# which the stitched chain, which followed the layout, first reached them, so the hops stay short
+# and a run still starts beside the port or block pin that feeds it. Ordered by their mean position
+# instead, the top's runs after a bank segment began up to 456 um from the bank's scan-out pin, and
+# the route repair could not legalize a buffer that one such hop got over a bank.
 # Needs $block and the procs of scan_nets.tcl. Sets ::scan_order_report to a text for the log.
 
 source flow/scripts/scan_nets.tcl
@@ -82,24 +85,24 @@ proc reorder_run {run} {
     }
     set parents {}
     dict for {parent members} $groups {
-        set mean [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / double([llength $members])}]
+        set first [tcl::mathfunc::min {*}[lmap member $members {lindex $member 1}]]
         set leaves [dict create]
         foreach member $members {
             dict lappend leaves [lindex $member 0] $member
         }
         set ordered_leaves {}
         dict for {leaf items} $leaves {
-            set leaf_mean [expr {[tcl::mathop::+ {*}[lmap item $items {lindex $item 1}]] / double([llength $items])}]
-            lappend ordered_leaves [list $leaf_mean [lmap item [lsort -integer -index 1 $items] {lindex $item 2}]]
+            set leaf_first [tcl::mathfunc::min {*}[lmap item $items {lindex $item 1}]]
+            lappend ordered_leaves [list $leaf_first [lmap item [lsort -integer -index 1 $items] {lindex $item 2}]]
         }
         set flops {}
-        foreach entry [lsort -real -index 0 $ordered_leaves] {
+        foreach entry [lsort -integer -index 0 $ordered_leaves] {
             lappend flops {*}[lindex $entry 1]
         }
-        lappend parents [list $mean $flops]
+        lappend parents [list $first $flops]
     }
     set result {}
-    foreach entry [lsort -real -index 0 $parents] {
+    foreach entry [lsort -integer -index 0 $parents] {
         lappend result {*}[lindex $entry 1]
     }
     return $result

@@ -24,10 +24,11 @@ flow's flat 20 ps hold margin. The flow now reorders each scan chain along the c
 (`flow/scripts/scan_order.tcl`), lets hold repair use the library's delay cells
 (`flow/scripts/hold_repair.tcl`), repairs hold to 5 ps at the tree stage and 8 ps at global route, as
 derived in `doc/plan.rst` (Hold margin), and pads the top's early clock-gate branches. Run r20 rebuilt
-the bank with it: 94 hold buffers, SIGNOFF PASS, setup +2.7 ps at SS, hold +6.6 ps at FF and 24.68 mW
-(`runs/r20-release-candidate.rst`). The top's global route in the same flow has 921 hold buffers
-(`runs/r19-top-hold.rst`); its routed layout and sign-off, and the release run from an empty build
-folder, are not done yet. `make hold-budget` holds each level to 1,000 and 3,000 hold buffers.
+the bank with it: 94 hold buffers, SIGNOFF PASS, setup +2.7 ps at SS, hold +6.6 ps at FF and 24.68 mW.
+Its top reached 921 hold buffers at global route, but its route repair stopped on a buffer that it could
+not legalize, on a scan link that the first scan order had made 456 um long; the order now keeps each
+run's start beside its feed (`runs/r20-release-candidate.rst`). Run r21 rebuilds both levels with it;
+the release run from an empty build folder is not done yet. `make hold-budget` holds each level to 1,000 and 3,000 hold buffers.
 
 Release 1.0 is the design at commit `88839d8` (`runs/release-1.0.rst`). Both levels are signed off.
 Run r15, `make THREADS=8 signoff` from an empty build folder in a fresh clone of that commit, rebuilt
@@ -92,6 +93,24 @@ Known weaknesses, each recorded in `runs/r11-top-closure.rst`, `runs/r12-top-clo
   repeats the route repair's and the route ECO's loop that takes up every signal wire. Sharing them would
   change the stamped inputs of the signed-off bank's stages or of the top's finished ones, so they
   stay until those stages are rebuilt for another reason.
+
+Known weaknesses of the release 1.1 work, recorded in `runs/r17-hold-census.rst` to
+`runs/r20-release-candidate.rst`:
+- The census's slack without the hold buffers is an estimate read off the routed path: without the
+  buffers the driver's load and the wire would differ.
+- The global-route stage's 8 ps margin covers the drift to the route of 99% of the pins near it (r20's
+  bank); a pin beyond it shows only as a sign-off hold miss, since the bank's flow repairs no hold after
+  routing.
+- No lock-up latch was added where a top chain passes from a bank's segment to the top's flip-flops: the
+  census found 4 hold buffers on such hops in release 1.0, and the scan order keeps those hops as they
+  were.
+- The clock-gate balance at the top pads early branches only. Late ones (the table caches' `prt_set` tag gates, up to
+  38 ps after the register tree at SS on the estimate) stay late: the two ways tried of making them
+  earlier made the tree worse (`runs/r19-top-hold.rst`).
+- `duplicates` lists: `scripts/unit_cells.tcl` repeats the mapping steps of `flow/scripts/synth.tcl`, so
+  that the counting synthesis stays off the flow's netlist and stamps; the two clock-tree scripts repeat
+  the six lines that run the scan order; `scripts/hold_census.tcl` repeats the input check of the
+  flat-timing and clock-insertion scripts.
 
 RTL freeze: the RTL and the SRAM models are frozen at commit `42d25cc`, with `BATCH_DEPTH` 4. From here
 on an RTL change needs a reason from a report, a review or a failing test, written in its commit

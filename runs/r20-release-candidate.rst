@@ -58,13 +58,19 @@ repair then stopped in its legalization::
     [ERROR DPL-0036] Detailed placement failed.
 
 The repair holds every cell that it did not add or resize, and a buffer that it put on a long net could
-not be placed within 500 sites and 100 rows of where it stood. The scan order had made such nets. It
-ordered a run's leaf groups by their mean position in the stitched chain, so a run that follows a bank
-segment could begin far from the bank's scan-out pin: the longest Q-to-SI links of the tree stage were
-455.8 um (``u_bank3`` to ``tc_req_entry[103]``) and 454.9 um, 43 links were over 60 um against 12
-before the reorder, and the top's links added up to 33,975 um against 15,252 um. The groups now come in
-the order in which the stitched chain first reached them, so that a run starts beside its feed. Run on
-b0's bank tree, where the chains were still as stitched, it kept the 559 leaf changes and gave 20,409 um
-of links (each measured from the link's driver to the SI pin), where r20's bank had 22,525 um with the
-mean order.
-Both levels are rebuilt with it in run r21; the bank's sign-off above is on the first order.
+not be placed within 500 sites and 100 rows of where it stood. The scan order had made such nets, in
+two ways. It ordered a run's leaf groups by their mean position in the stitched chain, so a run that
+follows a bank segment could begin far from the bank's scan-out pin; and it rewired every link, so the
+link from a segment to its run lost the buffers that placement had put on it. The longest Q-to-SI links
+of the tree stage were 455.8 um (``u_bank3`` to ``tc_req_entry[103]``) and 454.9 um, 43 links were over
+60 um against 12 before the reorder, and the top's links added up to 33,975 um against 15,252 um.
+
+A first correction ordered the groups by the stitched chain's first visit, so that a run starts with
+the flop that it started with before. Its tree stage still had links of 424.9 um (``u_bank3`` to
+``bank_req_set[16]``, 96.7 um from the placement buffer ``place8417`` before) and 30,415 um in all, since
+the link was still rewired without its buffers; that run was stopped at global route. The scan order
+now also keeps every link whose two ends are the same as in the stitched chain, with its buffers, and
+rewires only the others. Run on b0's bank tree, where the chains were still as stitched, it kept the 559
+leaf changes, changed 2,781 of the 3,617 links, and gave 20,425 um of links (each measured from the
+link's driver to the SI pin), where r20's bank had 22,525 um. Both levels are rebuilt with it in run
+r21; the bank's sign-off above is on the first order.

@@ -164,27 +164,41 @@ for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain
         error "scan order: chain $chain has [llength $order] elements after reordering, not [llength $elements]"
     }
 
-    # Rewire: the first element takes the net that fed the stitched chain's first element, and
-    # each next one the output net of the one before it.
-    set feed [[lindex $elements 0 2] getNet]
-    set inputs [lmap element $order {lindex $element 2}]
-    foreach iterm $inputs {
-        set old [$iterm getNet]
-        $iterm disconnect
-        if {$old ne "NULL" && $old ne $feed} {
+    # Rewire: an element that follows the same element as in the stitched chain keeps its link,
+    # with any buffers on it; each other one takes its new predecessor's output net. The first flop
+    # of a run thus keeps the buffered link from its bank segment or port.
+    set stitched_before [dict create]
+    set previous port
+    foreach element $elements {
+        lassign $element kind inst input
+        dict set stitched_before $input $previous
+        set previous [scan_output $kind $inst $input]
+    }
+    set relinks {}
+    set previous port
+    foreach element $order {
+        lassign $element kind inst input
+        if {[dict get $stitched_before $input] ne $previous} {
+            lappend relinks [list $input $previous]
+        }
+        set previous [scan_output $kind $inst $input]
+    }
+    foreach relink $relinks {
+        set input [lindex $relink 0]
+        set old [$input getNet]
+        $input disconnect
+        if {$old ne "NULL"} {
             remove_if_unloaded $old
         }
     }
     set link 0
-    foreach element $order {
-        lassign $element kind inst input
-        $input connect $feed
-        set output [scan_output $kind $inst $input]
-        set feed [net_of $output "scan_order_${chain}_$link"]
+    foreach relink $relinks {
+        lassign $relink input output
+        $input connect [net_of $output "scan_order_${chain}_$link"]
         incr link
     }
     set after [leaf_changes $order]
-    lappend ::scan_order_report [format "chain %d: %d elements, leaf changes %d stitched, %d ordered" \
-        $chain [llength $order] $before $after]
+    lappend ::scan_order_report [format "chain %d: %d elements, leaf changes %d stitched, %d ordered, %d links changed" \
+        $chain [llength $order] $before $after [llength $relinks]]
 }
 puts [join $::scan_order_report \n]

@@ -36,7 +36,8 @@ rows are two bank runs in build folders of their own, each from synthesis, with 
 figures and, for b1, its sign-off run's (``runs/r18-bank-hold.rst``). The r19 row is the top's global
 route in a build of its own (``runs/r19-top-hold.rst``), with the flow's own figures at the end of that
 stage. Run r20 rebuilt both levels with the flow of release 1.1's candidate in the working build folder
-(``runs/r20-release-candidate.rst``); the bank row is its sign-off run.
+(``runs/r20-release-candidate.rst``); the bank row is its sign-off run. Run r21 rebuilt both levels
+with the corrected scan order and the bank's fanout bound (``runs/r21-release-candidate.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -400,4 +401,14 @@ stage. Run r20 rebuilt both levels with the flow of release 1.1's candidate in t
      - 0
      - 0
      - 25,251
+     - 173.34 x 115.56
+   * - r21
+     - tlb_bank
+     - rebuilt with the corrected scan order and a fanout bound at global route; 75 hold buffers; SIGNOFF PASS, 28 passed with ``lock``, figures recorded (``runs/r21-release-candidate.rst``)
+     - +4.44 (sign-off)
+     - 0
+     - +6.04
+     - 0
+     - 0
+     - 25,282
      - 173.34 x 115.56

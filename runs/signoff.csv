@@ -18,15 +18,15 @@ sibuyan_tlb,wire_length_um,556917
 tlb_bank,bench_hit_latency_cycles,6
 tlb_bank,bench_issue_pct,100
 tlb_bank,bench_sweep_cycles,512
-tlb_bank,cell_area_um2,3565.41
+tlb_bank,cell_area_um2,3571.95
 tlb_bank,core_area_um2,19720.3
 tlb_bank,die_area_um2,20031.2
 tlb_bank,excepted_endpoints,0
 tlb_bank,exceptions,2
-tlb_bank,hold_slack_ns,0.006594
+tlb_bank,hold_slack_ns,0.006038
 tlb_bank,period_ns,0.952
-tlb_bank,power_mw,24.6793
-tlb_bank,setup_slack_ns,0.002655
+tlb_bank,power_mw,24.6708
+tlb_bank,setup_slack_ns,0.00444
 tlb_bank,synth_cells,22940
 tlb_bank,timed_endpoints,16396
-tlb_bank,wire_length_um,274524
+tlb_bank,wire_length_um,272495

@@ -27,8 +27,10 @@ derived in `doc/plan.rst` (Hold margin), and pads the top's early clock-gate bra
 the bank with it: 94 hold buffers, SIGNOFF PASS, setup +2.7 ps at SS, hold +6.6 ps at FF and 24.68 mW.
 Its top reached 921 hold buffers at global route, but its route repair stopped on a buffer that it could
 not legalize, on a scan link that the first scan order had made 456 um long; the order now keeps each
-run's first flop and every unchanged link with its buffers (`runs/r20-release-candidate.rst`). Run r21 rebuilds both levels with it;
-the release run from an empty build folder is not done yet. `make hold-budget` holds each level to 1,000 and 3,000 hold buffers.
+run's first flop and every unchanged link with its buffers (`runs/r20-release-candidate.rst`). Run r21 rebuilt the bank with it and a fanout
+bound at global route: 75 hold buffers, SIGNOFF PASS with `lock`, setup +4.4 ps at SS, hold +6.0 ps at
+FF, 24.671 mW (`runs/r21-release-candidate.rst`). Its top was still being routed when this was
+written; the release run from an empty build folder is not done yet. `make hold-budget` holds each level to 1,000 and 3,000 hold buffers.
 
 Release 1.0 is the design at commit `88839d8` (`runs/release-1.0.rst`). Both levels are signed off.
 Run r15, `make THREADS=8 signoff` from an empty build folder in a fresh clone of that commit, rebuilt

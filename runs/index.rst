@@ -412,3 +412,13 @@ with the corrected scan order and the bank's fanout bound (``runs/r21-release-ca
      - 0
      - 25,282
      - 173.34 x 115.56
+   * - r21
+     - sibuyan_tlb
+     - rebuilt with the same flow, wire ECO included; 1,030 hold buffers; sign-off fails slack, electrical and clocks (``runs/r21-release-candidate.rst``)
+     - -15.6 (sign-off; output setup -24.5)
+     - -32.6
+     - +2.6 (flat, FF)
+     - not read
+     - 0 (router)
+     - 34,587
+     - 359.80 x 332.64

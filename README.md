@@ -29,14 +29,19 @@ Its top reached 921 hold buffers at global route, but its route repair stopped o
 not legalize, on a scan link that the first scan order had made 456 um long; the order now keeps each
 run's first flop and every unchanged link with its buffers (`runs/r20-release-candidate.rst`). Run r21 rebuilt the bank with it and a fanout
 bound at global route: 75 hold buffers, SIGNOFF PASS with `lock`, setup +4.4 ps at SS, hold +6.0 ps at
-FF, 24.671 mW (`runs/r21-release-candidate.rst`). Its top was still being routed when this was
-written; the release run from an empty build folder is not done yet. `make hold-budget` holds each level to 1,000 and 3,000 hold buffers.
+FF, 24.671 mW (`runs/r21-release-candidate.rst`). Its top holds 1,030 hold buffers (11,693 in
+release 1.0) and cuts the flat clock skew from 89.0 to 81.4 ps, but it is not signed off: setup misses
+by 15.6 ps on an input path whose two delay cells are slow at SS, and by 24.5 ps on the output path to
+`scan_out[1]`, two row-crossing nets are over the slew limit (348.4 ps), and one `pclk` clock pin has
+81 ps of slew at TT. Those misses, and flat timing's -48.8 ps on the same output paths, stand in
+`signoff/pending`. The release run from an empty build folder is not done yet. `make hold-budget` holds each level to 1,000 and 3,000 hold buffers.
 
 Release 1.0 is the design at commit `88839d8` (`runs/release-1.0.rst`). Both levels are signed off.
 Run r15, `make THREADS=8 signoff` from an empty build folder in a fresh clone of that commit, rebuilt
 both levels from RTL and ended with `23 passed, 0 failed`: SIGNOFF PASS at each level and every project
 check (`runs/r15-empty-build.rst`). On its layouts the sign-off command passes with the release bars at
-both levels (`runs/r15-release-runs.rst`). `signoff/pending` is empty.
+both levels (`runs/r15-release-runs.rst`). Its `signoff/pending` was empty; the rows there now are the
+release 1.1 candidate's.
 
 - `tlb_bank`: SIGNOFF PASS, 28 checks passed (`runs/r15-signoff-tlb_bank.txt`), and 29 with the
   release bars (`runs/r15-release-tlb_bank.txt`). Setup is met at SS by 0.08 ps, so the bank has no

@@ -53,6 +53,11 @@ hold buffers                    11,693               1,030
 cells, fill and taps left out   45,233               34,587
 hold buffers' power             0.540 mW             0.081 mW
 top's own cells' power          21.174 mW            20.801 mW
+power at the peak workload      120.56 mW            119.88 mW
+cell area                       6,334 um2            5,589 um2
+wire length                     556,917 um           559,580 um
+sign-off hold at FF             +12.0 ps             +4.5 ps
+static drop, worst rail (1x)    1.43%                1.43%
 flat clock insertion (SS)       418.0 to 506.9 ps    404.6 to 486.0 ps
 flat skew                       89.0 ps              81.4 ps
 pclk skew                       44.0 ps              38.5 ps
@@ -64,7 +69,9 @@ flat timing, func at SS         +0.1 ps              -48.8 ps (miss)
 flat timing, hold at FF         +4.5 ps              +2.6 ps
 ==============================  ===================  ===================
 
-``signoff run signoff/sibuyan_tlb.toml`` failed three checks (``runs/r21-signoff-sibuyan_tlb.txt``)::
+``signoff run signoff/sibuyan_tlb.toml`` ended ``SIGNOFF FAIL sibuyan_tlb (not signed off): 26 passed;
+failed: slack, clocks, electrical, record`` (``runs/r21-signoff-sibuyan_tlb.txt``). ``record`` fails on
+the cell area and setup slack, which moved beyond 2% of release 1.0's; the other three are misses::
 
     FAIL  electrical   7 of 13 items passed, 472 s
             fail slew/func/SS: 2 pins over; worst place8810/A 0.3484 ns (at most 0.32), place8567/A 0.3288 ns (at most 0.32)
@@ -83,7 +90,11 @@ pin. The two slew pins are row-crossing nets that the wire ECO moved up to M6 an
 (``net12455`` from 391.0 to 351.1 ps in the first). The clock-slew pin is a ``pclk`` leaf, not yet
 traced. Each stands in ``signoff/pending`` as a first miss of release 1.1, with ``flat_timing``, whose
 func run at SS misses on the same output paths. The other checks passed, ``lock``, ``mutants``,
-``lvs``, ``routing``, ``ir`` and ``power`` among them.
+``drc``, ``lvs``, ``routing``, ``ir`` and ``power`` among them.
+
+``make hold-census-sibuyan_tlb`` (margin 8 ps) on the final top (``runs/r21-census-sibuyan_tlb.txt``):
+434 buffers register to register, 258 from input ports, 223 into SRAM pins, 113 on scan hops and 2 on
+links from a bank segment; 120 of the 1,030 are not needed on the routed design.
 
 The project checks on r21's layouts: ``check_targets.tcl`` on both final databases (29 and 28 targets,
 none failed), ``make slvt-share``, ``make clock-insertion``, ``make scan-flush-bank``, ``make scan-flush-top`` and

@@ -184,6 +184,9 @@ flight are abandoned on both sides. No acknowledge is given for a sync that arri
 The APB reset (``presetn``) resets only the APB slave and its half of the access handshake. The registers
 are held in the nest domain and keep their values, and nest traffic is not disturbed.
 
+The order of the two resets at power-on and their shortest pulses are given in the *Sibuyan-TLB
+interface* document, section Resets. ``pclk`` must run while ``presetn`` is low.
+
 The ports behave as follows (*Sibuyan-TLB interface*, section Resets).
 
 .. list-table::
@@ -201,9 +204,10 @@ The ports behave as follows (*Sibuyan-TLB interface*, section Resets).
      - Requests and syncs in flight are cleared with the pipeline and get no response or acknowledge.
      - not affected
    * - ``apb_pready``
-     - Low while the nest domain is in reset. The access completes after release, on the registers' reset
-       values. A read answered before the reset reached the nest domain returns the value read then.
-     - Low while in reset. An access in the first cycle after release completes normally.
+     - Low while the nest domain is in reset. An access that meets a nest reset completes either with the
+       value read before it or, after release, on the registers' reset values.
+     - Low while in reset. An access that starts in the first ``pclk`` cycle after the pin is released
+       waits with ``apb_pready`` low and completes normally.
 
 With ``test_mode`` high the synchronizers are bypassed, and both resets are driven straight from the
 pins; the APB side still takes the nest reset through its own synchronizer from the nest synchronizer's

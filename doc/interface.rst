@@ -219,8 +219,8 @@ Table caches
 The partition-table cache holds 128-bit partition-table entries, two ways by 64 sets indexed by
 ``lpid[5:0]``, with ``lpid[11:6]`` and a valid bit for each way kept in flip-flops. Both ways of a set
 share one 256-bit SRAM row, so a fill is a read, a merge and a write, as in the page-walk cache. The fill
-way is a way that already holds the LPID, else the lowest invalid way, else the way named by a replacement
-bit that toggles on each such fill.
+way is a way that already holds the LPID, else the lowest invalid way, else the way named by the cache's one
+replacement bit, reset to 0, which toggles after each fill that finds neither.
 
 The process-table cache holds 128-bit process-table entries, direct mapped by ``pid[7:0]``. The data sits in
 a 256x128 SRAM and the tag ``{lpid, pid}`` in a 256x32 SRAM; the valid bits are flip-flops. A lookup hits
@@ -269,7 +269,7 @@ EA, PRS 1, RIC 0                   TLB bank AP: clear the matching way of one se
                                    above page size AP.
 EA, PRS 1, RIC 1                   batch entry matching LPID and PID in the page-walk cache.
 EA, PRS 1, RIC 2                   as RIC 0, plus a batch entry matching LPID and PID in the page-walk cache
-                                   and the process-table cache.
+                                   and the process-table cache, and the LPID in the partition-table cache.
 EA, PRS 0                          batch entry matching the LPID in the caches that RIC names. The EA is a
                                    guest real address, which indexes no TLB entry.
 process                            batch entry matching LPID and PID in the caches that RIC names.
@@ -379,7 +379,8 @@ enters the queue, every live walk that it may cover is marked with that number, 
 the walk is already marked. When a walk starts, it is compared in the same way with every invalidation not
 yet applied (queued, staged, in either batch register set, or issued and not past edge 5), and marked with
 the oldest number among those that may cover it. A walk that starts at the edge at which an invalidation
-arrives is compared with that invalidation too.
+arrives is compared with that invalidation too. A fill that wins its slot at the edge at which a covering
+invalidation arrives is not dropped.
 
 A fill is dropped, and answered with ``core_rsp_dropped`` high, when at the cycle it wins the issue slot its
 walk is marked, or not live, or fills are disabled (``CONTROL``). A dropped fill writes nothing. The mark is
@@ -421,8 +422,8 @@ offset   name                 access  contents                                  
 0x004    ``CONTROL``          RW      bit 0 lookup enable, bit 1 fill enable                     0x0000_0003
 0x008    ``ERROR_STATUS``     W1C     bit 0 reserved snoop encoding, bit 1 multiple hit,        0
                                       bit 2 reserved core operation
-0x00C    ``ERROR_SNOOP``      RO      bits 31:0 of the first reserved snoop message since       0
-                                      ``ERROR_STATUS`` bit 0 was last clear
+0x00C    ``ERROR_SNOOP``      RO      bits 31:0 of the reserved snoop message that last set     0
+                                      ``ERROR_STATUS`` bit 0 (0 if none since nest reset)
 0x010    ``SPLINTER``         RO      bits 3:0 the splinter flags of banks 0 to 3               0
 0x014    ``SYNC_COUNT``       RO      sync acknowledges since nest reset, 32 bits, wrapping      0
 =======  ===================  ======  ======================================================  ============
@@ -437,6 +438,12 @@ Each reset is synchronized to its own clock in assertion and release by three fl
 last drives logic. Every flip-flop of the block has a synchronous reset, except the register that carries an
 APB read's data across to the APB side.
 
+At power-on, ``pclk`` must run and ``presetn`` be low for at least four ``pclk`` cycles before ``rst_n`` is
+released. The nest domain serves the APB side's request, and only the APB reset clears it, at the fourth
+``pclk`` edge at which the pin is sampled low. ``rst_n`` must be low for at least four ``pclk`` periods
+(40 ns), and ``presetn`` for at least two ``pclk`` cycles, since a shorter pulse can fall between the
+sampling edges of its synchronizer.
+
 Nest reset (``rst_n``)
   Clears every valid bit, the queue, both batches, the walk tracker, the splinter flags, the pipeline and
   the nest-domain registers, including ``CONTROL``. ``snp_ready`` and ``core_req_ready`` follow the third
@@ -444,14 +451,15 @@ Nest reset (``rst_n``)
   and high from the first edge after release, which accepts normally. A transfer accepted at the edge
   before the logic's first reset edge is abandoned by the reset. The nest reset is shared with the core's walker and the ring stop: walks and syncs in flight are
   abandoned on both sides, and no acknowledge is given for a sync that arrived before it. APB accesses wait
-  with ``apb_pready`` low while the nest domain is in reset, and complete once it is released, on the
-  registers' reset values. A read that the nest domain answered before the reset reached it returns the
-  value it read then.
+  with ``apb_pready`` low while the nest domain is in reset. An APB access that meets a nest reset completes
+  either with the value read before it or, after release, on the registers' reset values. A write that meets
+  a nest reset takes effect either before it, and is then cleared by it, or after release.
 
 APB reset (``presetn``)
   Resets only the APB slave and its half of the handshake. ``apb_pready`` is low while it is in reset.
   Register contents, which are held in the nest domain, keep their values, and nest traffic is not
-  disturbed. An access in the first cycle after release completes normally.
+  disturbed. An access that starts in the first ``pclk`` cycle after the pin is released waits with
+  ``apb_pready`` low and completes normally.
 
 In ``test_mode`` the reset synchronizers are bypassed so that the resets are controlled from the pins.
 The APB side still learns of the nest reset through its own two-flop synchronizer, which takes the nest

@@ -312,14 +312,15 @@ Issue slot
 ~~~~~~~~~~
 
 One operation enters the pipeline each cycle: a core request, an issue-slot invalidation or a sweep read.
-When an internal operation is waiting and the previous slot went to a core request, the internal operation
-owns the slot and ``core_req_ready`` is low. Otherwise ``core_req_ready`` is high, and a slot that the core
+When an internal operation is waiting and the previous slot went to a core request or was the empty slot
+after a fill, the internal operation owns the slot and ``core_req_ready`` is low. Otherwise ``core_req_ready`` is high, and a slot that the core
 leaves empty goes to an internal operation. Sweep reads and issue-slot invalidations take turns among the
-internal slots. So with a request offered in every cycle, a sweep of 256 sets takes 512 cycles, and the block
+internal slots. So with a lookup offered in every cycle, a sweep of 256 sets takes 512 cycles, and the block
 accepts one lookup or EA invalidation in every cycle when no sweep runs.
 
 ``PWC_FILL`` and ``PRT_FILL`` are followed by one empty slot, in which ``core_req_ready`` is low and no
-internal operation is issued, because their write-back uses the SRAM at edge 4.
+internal operation is issued, because their write-back uses the SRAM at edge 4. With these fills offered in
+every cycle, each internal slot follows a fill and its empty slot, and a sweep of 256 sets takes 768 cycles.
 
 Pipeline
 --------

@@ -256,9 +256,9 @@ over-invalidates.
 Testbench cases
 ---------------
 
-Each counterexample above is a testbench case. An internal operation owns the slot after a core
-request, so a testbench that offers a request in every cycle sees the slot of an issue-slot
-invalidation as the cycle in which ``core_req_ready`` is low. The cases below use that to place
+Each counterexample above is a testbench case. A waiting internal operation owns the slot after a core
+request, or after a fill's empty slot, so a testbench that offers a request in every cycle sees the
+slot of an issue-slot invalidation as the cycle in which ``core_req_ready`` is low. The cases below use that to place
 requests relative to it.
 
 EA invalidation of a shared directory

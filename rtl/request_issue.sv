@@ -68,7 +68,9 @@ module request_issue
   // ISSUE SLOT
 
   // core_req_ready is formed from registered state only, never from core_req_valid.
-  // Internal operations alternate when both wait.
+  // Internal operations alternate when both wait. A waiting internal operation owns the slot
+  // after a core request and the slot after a fill's empty slot, so that no sequence of core
+  // requests keeps it from the slot.
   logic previous_core;
   logic bubble;
   logic sweep_turn;
@@ -100,7 +102,7 @@ module request_issue
       bubble <= 1'b0;
       sweep_turn <= 1'b0;
     end else begin
-      previous_core <= core_take;
+      previous_core <= core_take | bubble;
       bubble <= core_take & fill_bubble;
       if (inval_taken) begin
         sweep_turn <= 1'b1;

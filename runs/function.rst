@@ -78,7 +78,7 @@ pass.
 Top 5
 ^^^^^
 
-``rtl/request_issue.sv:328: u_request_issue.bank_req_set[8] inverted``, that is bit 0 of bank 1's set in
+``rtl/request_issue.sv:330: u_request_issue.bank_req_set[8] inverted``, that is bit 0 of bank 1's set in
 the top input register.
 
 - This register is the only path by which a set index reaches bank 1. The table caches take bank 0's

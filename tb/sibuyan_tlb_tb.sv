@@ -254,6 +254,7 @@ module sibuyan_tlb_tb;
   // MONITOR
   bit previous_core_transfer = 0;
   bit previous_slot_fill = 0;
+  bit previous_slot_empty = 0;
   int internal_slots[$];
   int core_transfers = 0;
   int snoop_transfers = 0;
@@ -298,6 +299,7 @@ module sibuyan_tlb_tb;
         snoop_active = 0;
       previous_core_transfer = 0;
       previous_slot_fill = 0;
+      previous_slot_empty = 0;
     end else begin
       if (cycle == reset_rise + 3 && (core_req_ready !== 1'b1 || snp_ready !== 1'b1))
         fail($sformatf("ready low in the first cycle after the nest reset (core %b, snoop %b)", core_req_ready,
@@ -331,15 +333,17 @@ module sibuyan_tlb_tb;
       end
 
       // issue slot rules
-      if (!core_req_ready) begin
-        internal_slots.push_back(cycle);
-        if (!previous_core_transfer)
-          fail("core_req_ready low in a cycle whose previous slot did not go to a core request");
-      end
+      // The empty slot after a fill is no internal slot, but the slot after it may be one.
       if (previous_slot_fill && core_req_ready)
         fail("core_req_ready high in the slot after a page-walk or partition-table cache fill");
+      if (!core_req_ready && !previous_slot_fill) begin
+        internal_slots.push_back(cycle);
+        if (!previous_core_transfer && !previous_slot_empty)
+          fail("core_req_ready low after a slot that was neither a core request nor the empty slot after a fill");
+      end
 
       previous_core_transfer = core_transfer;
+      previous_slot_empty = previous_slot_fill;
       previous_slot_fill = 0;
       if (core_transfer) begin
         outcome = model.issue(core_current, cycle, core_current_number);
@@ -1457,8 +1461,9 @@ module sibuyan_tlb_tb;
     endtask
 
     // THROUGHPUT
-    // Only EA invalidations at page sizes without splinters are posted, so each one takes exactly one issue slot
-    // and every low core_req_ready is one of them.
+    // In the measured window only EA invalidations at page sizes without splinters are posted, so each one takes
+    // exactly one issue slot and every low core_req_ready is one of them. The last phase offers page-walk and
+    // partition-table cache fills in every cycle, which must still leave the internal operations a slot.
     task automatic test_throughput();
       int window = 2400;
       int start_core;
@@ -1467,6 +1472,11 @@ module sibuyan_tlb_tb;
       int posted = 0;
       int slots_before;
       bit measured = 0;
+      bit filling = 1;
+      int sync_edge;
+      int slots_given;
+      int bound = 3 * (SETS + 1) + BATCH_DEPTH + 32;
+      logic [63:0] target = 64'h0000_0000_0060_0000;
       for (int p = 0; p < 6; p++)
         populate(p, lpids[p % 5], pids[p % 4], p + 1, 3);
       drain();
@@ -1506,6 +1516,80 @@ module sibuyan_tlb_tb;
       $display("throughput: %0d operations accepted in %0d cycles (%0d lookups, %0d invalidations)", operations,
                window, core_transfers - start_core, operations - (core_transfers - start_core));
       $display("FIGURE issue_pct %0d", (operations * 100 + window / 2) / window);
+
+      note("page-walk and partition-table cache fills in every cycle across a batch, an EA invalidation and a sync");
+      background_lookups = 0;
+      drain();
+      start_walk(0, target, 12'h003, 20'h00009);
+      void'(send(tlb_fill_request(0, target, 12'h003, 20'h00009, SIZE_4K, SIZE_4K)));
+      void'(send(pwc_fill_request(0, target, 12'h003, 20'h00009, 2'd0, 1'b0)));
+      retire_walk(0);
+      expect_lookup(lookup_request(target, 12'h003, 20'h00009), 1'b1, "TLB entry before the invalidations");
+      expect_lookup(pwc_lookup_request(target, 12'h003, 20'h00009, 2'd0, 1'b0), 1'b1,
+                    "page-walk cache entry before the invalidations");
+      start_walk(0, 64'h0000_0000_0040_1000, 12'h001, 20'h00009);
+      cycles(10);
+
+      // Each fill is followed by its empty slot and then one internal slot, so the 256 sweep reads and the EA
+      // invalidation take 3 x 257 cycles here, against 512 for a sweep beside lookups. The acknowledge bound adds
+      // BATCH_DEPTH for the batch load and 32 for the queue, edge 5 of the last read and the acknowledge.
+      fork
+        begin
+          int row_index = 0;
+          bit pwc_next = 1;
+          while (filling) begin
+            while (core_queue.size() < 2) begin
+              if (pwc_next) begin
+                logic [1:0] level;
+                logic [63:0] address;
+                bit certain;
+
+                // host entries only go to rows with way 0 free, so the model knows the way of every fill
+                do begin
+                  level = 2'(row_index % BANKS);
+                  address = (64'h5 << (level_shift(level) + 6)) | (64'(row_index / BANKS) << level_shift(level));
+                  row_index++;
+                end while (model.pwc_fill_way(level, pwc_set(address, level), certain) != 0);
+                void'(send(pwc_fill_request(0, address, 12'h000, 20'h00009, level, 1'b1)));
+              end else
+                void'(send(prt_fill_request(0, 12'h001)));
+              pwc_next = !pwc_next;
+            end
+            @(negedge clk);
+          end
+        end
+        begin
+          cycles(20);
+          internal_slots.delete();
+          post(process_message(RIC_PWC, 12'h003, 20'h00009));
+          post(ea_message(RIC_TLB, 1'b1, SIZE_4K, 12'h003, 20'h00009, target[51:0]));
+          post(SYNC_MESSAGE);
+          snoop_drain();
+          @(posedge clk);
+          sync_edge = snoop_arrivals[$];
+          while (model.syncs_acked < model.syncs_arrived && cycle <= sync_edge + bound)
+            @(posedge clk);
+          slots_given = internal_slots.size();
+          filling = 0;
+        end
+      join
+      if (model.syncs_acked < model.syncs_arrived || ack_edges[$] > sync_edge + bound)
+        fail($sformatf("sync at edge %0d not acknowledged within %0d cycles of back-to-back fills (%0d internal slots)",
+                       sync_edge, bound, slots_given));
+      else begin
+        $display("fills across a sync: acknowledged %0d cycles after the sync arrived, bound %0d",
+                 ack_edges[$] - sync_edge, bound);
+        if (slots_given != SETS + 1)
+          fail($sformatf("%0d internal slots for a batch and an EA invalidation under back-to-back fills, expected %0d",
+                         slots_given, SETS + 1));
+      end
+      while (model.syncs_acked < model.syncs_arrived)
+        @(posedge clk);
+      drain();
+      expect_lookup(lookup_request(target, 12'h003, 20'h00009), 1'b0, "TLB entry after the EA invalidation");
+      expect_lookup(pwc_lookup_request(target, 12'h003, 20'h00009, 2'd0, 1'b0), 1'b0,
+                    "page-walk cache entry after the process-scoped invalidation");
+      retire_walk(0);
     endtask
 
     // WORKLOAD

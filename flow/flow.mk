@@ -251,6 +251,21 @@ TOP_CTS_SCRIPT := cts_sibuyan_tlb.tcl
 HOLD_CELLS ?= HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 LATE_SETTINGS = CORNERS='slow fast' HOLD_MARGIN=$(HOLD_MARGIN) TREE_HOLD_MARGIN=$(TREE_HOLD_MARGIN) \
   HOLD_CELLS='$(HOLD_CELLS)'
+BANK_LATE_SETTINGS = $(LATE_SETTINGS)
+
+# The top's delay cells go only where 50 ps of setup slack stays, and buffers mend the rest
+# (flow/scripts/hold_repair.tcl). In run r21 two HB4xp67 cells on the input path from snp_valid
+# left 25 ps at global route and -15.6 ps at sign-off. The clock-gate branch padding and the scan
+# order of the tree stage can each be turned off at the top (TOP_GATE_PADS, TOP_SCAN_ORDER).
+TOP_HOLD_MARGIN ?= $(HOLD_MARGIN)
+TOP_TREE_HOLD_MARGIN ?= $(TREE_HOLD_MARGIN)
+TOP_HOLD_CELLS ?= $(HOLD_CELLS)
+TOP_HOLD_CELL_SETUP_MARGIN ?= 50
+TOP_GATE_PADS ?= 1
+TOP_SCAN_ORDER ?= 1
+TOP_LATE_SETTINGS = CORNERS='slow fast' HOLD_MARGIN=$(TOP_HOLD_MARGIN) TREE_HOLD_MARGIN=$(TOP_TREE_HOLD_MARGIN) \
+  HOLD_CELLS='$(TOP_HOLD_CELLS)' HOLD_CELL_SETUP_MARGIN='$(TOP_HOLD_CELL_SETUP_MARGIN)' \
+  GATE_PADS=$(TOP_GATE_PADS) SCAN_ORDER=$(TOP_SCAN_ORDER)
 
 # Global-route overflows left to the detailed router. The top's central channel carries the banks'
 # request and response buses, and about a thousand overflows stayed there in r03.
@@ -262,51 +277,51 @@ PYTHON_EXE ?= python3
 # $(1) level, $(2) level folder, $(3) settings prefix, $(4) GDS of hardened blocks
 define later_stages
 $(2)/cts.stamp: $(2)/place.odb $$($(3)_LATE_DEPS) $$(FAST_LIBS) FORCE | $(2)/logs
-	$$(call stamp,$$< $$($(3)_LATE_DEPS) flow/sdc/$(1).sdc $(SCRIPTS)/load.tcl $(SCRIPTS)/$$($(3)_CTS_SCRIPT) $(SCRIPTS)/clock_leaves.tcl $(SCRIPTS)/hold_repair.tcl $(SCRIPTS)/scan_order.tcl $(SCRIPTS)/scan_nets.tcl,$$($(3)_COMMON) $$($(3)_LATE_VIEWS) $$(FLOW_SETTINGS) $$(LATE_SETTINGS) CTS_OPTIONS='$$($(3)_CTS_OPTIONS)' CTS_BUFFERS='$$(CTS_BUFFERS)' $$(LAYOUT_THREADS))
+	$$(call stamp,$$< $$($(3)_LATE_DEPS) flow/sdc/$(1).sdc $(SCRIPTS)/load.tcl $(SCRIPTS)/$$($(3)_CTS_SCRIPT) $(SCRIPTS)/clock_leaves.tcl $(SCRIPTS)/hold_repair.tcl $(SCRIPTS)/scan_order.tcl $(SCRIPTS)/scan_nets.tcl,$$($(3)_COMMON) $$($(3)_LATE_VIEWS) $$(FLOW_SETTINGS) $$($(3)_LATE_SETTINGS) CTS_OPTIONS='$$($(3)_CTS_OPTIONS)' CTS_BUFFERS='$$(CTS_BUFFERS)' $$(LAYOUT_THREADS))
 $(2)/cts.odb: $(2)/cts.stamp
-	$$(call run,$$($(3)_ENV) $$($(3)_LATE_VIEWS) $$(LATE_SETTINGS) CTS_OPTIONS='$$($(3)_CTS_OPTIONS)' CTS_BUFFERS='$$(CTS_BUFFERS)',cts,$$(OPENROAD_RUN) $(SCRIPTS)/$$($(3)_CTS_SCRIPT))
+	$$(call run,$$($(3)_ENV) $$($(3)_LATE_VIEWS) $$($(3)_LATE_SETTINGS) CTS_OPTIONS='$$($(3)_CTS_OPTIONS)' CTS_BUFFERS='$$(CTS_BUFFERS)',cts,$$(OPENROAD_RUN) $(SCRIPTS)/$$($(3)_CTS_SCRIPT))
 
 $(2)/global_route.stamp: $(2)/cts.odb FORCE | $(2)/logs
-	$$(call stamp,$$< $$($(3)_LATE_DEPS) flow/sdc/$(1).sdc $(SCRIPTS)/load.tcl $(SCRIPTS)/global_route.tcl $(wildcard $(SCRIPTS)/global_route_$(1).tcl) $(SCRIPTS)/hold_repair.tcl $(SCRIPTS)/violations.tcl $(SCRIPTS)/routing_layers.tcl,$$($(3)_COMMON) $$($(3)_LATE_VIEWS) $$(FLOW_SETTINGS) $$(LATE_SETTINGS) MAX_OVERFLOW=$$($(3)_MAX_OVERFLOW) $$(LAYOUT_THREADS))
+	$$(call stamp,$$< $$($(3)_LATE_DEPS) flow/sdc/$(1).sdc $(SCRIPTS)/load.tcl $(SCRIPTS)/global_route.tcl $(wildcard $(SCRIPTS)/global_route_$(1).tcl) $(SCRIPTS)/hold_repair.tcl $(SCRIPTS)/violations.tcl $(SCRIPTS)/routing_layers.tcl,$$($(3)_COMMON) $$($(3)_LATE_VIEWS) $$(FLOW_SETTINGS) $$($(3)_LATE_SETTINGS) MAX_OVERFLOW=$$($(3)_MAX_OVERFLOW) $$(LAYOUT_THREADS))
 $(2)/global_route.odb: $(2)/global_route.stamp
-	$$(call run,$$($(3)_ENV) $$($(3)_LATE_VIEWS) $$(LATE_SETTINGS) MAX_OVERFLOW=$$($(3)_MAX_OVERFLOW),global_route,$$(OPENROAD_RUN) $(SCRIPTS)/global_route.tcl)
+	$$(call run,$$($(3)_ENV) $$($(3)_LATE_VIEWS) $$($(3)_LATE_SETTINGS) MAX_OVERFLOW=$$($(3)_MAX_OVERFLOW),global_route,$$(OPENROAD_RUN) $(SCRIPTS)/global_route.tcl)
 
 $(2)/route.stamp: $(2)/global_route.odb FORCE | $(2)/logs
-	$$(call stamp,$$< $$($(3)_LATE_DEPS) $(SCRIPTS)/load.tcl $(SCRIPTS)/detail_route.tcl,$$($(3)_COMMON) $$($(3)_LATE_VIEWS) $$(FLOW_SETTINGS) $$(LATE_SETTINGS) $$(LAYOUT_THREADS))
+	$$(call stamp,$$< $$($(3)_LATE_DEPS) $(SCRIPTS)/load.tcl $(SCRIPTS)/detail_route.tcl,$$($(3)_COMMON) $$($(3)_LATE_VIEWS) $$(FLOW_SETTINGS) $$($(3)_LATE_SETTINGS) $$(LAYOUT_THREADS))
 $(2)/route.odb: $(2)/route.stamp
-	$$(call run,$$($(3)_ENV) $$($(3)_LATE_VIEWS) $$(LATE_SETTINGS),detail_route,$$(OPENROAD_RUN) $(SCRIPTS)/detail_route.tcl)
+	$$(call run,$$($(3)_ENV) $$($(3)_LATE_VIEWS) $$($(3)_LATE_SETTINGS),detail_route,$$(OPENROAD_RUN) $(SCRIPTS)/detail_route.tcl)
 
 # The last violations are repaired on the routed database, with its extracted parasitics.
 $(2)/eco.stamp: $(2)/route.odb FORCE | $(2)/logs
-	$$(call stamp,$$< $$($(3)_LATE_DEPS) flow/sdc/$(1).sdc $(SCRIPTS)/load.tcl $(SCRIPTS)/eco.tcl $(SCRIPTS)/eco_apply.tcl $(SCRIPTS)/violations.tcl $(SCRIPTS)/routing_layers.tcl,$$($(3)_COMMON) $$($(3)_LATE_VIEWS) $$(FLOW_SETTINGS) $$(LATE_SETTINGS) $$(LAYOUT_THREADS))
+	$$(call stamp,$$< $$($(3)_LATE_DEPS) flow/sdc/$(1).sdc $(SCRIPTS)/load.tcl $(SCRIPTS)/eco.tcl $(SCRIPTS)/eco_apply.tcl $(SCRIPTS)/violations.tcl $(SCRIPTS)/routing_layers.tcl,$$($(3)_COMMON) $$($(3)_LATE_VIEWS) $$(FLOW_SETTINGS) $$($(3)_LATE_SETTINGS) $$(LAYOUT_THREADS))
 $(2)/eco.odb: $(2)/eco.stamp
-	$$(call run,$$($(3)_ENV) $$($(3)_LATE_VIEWS) $$(LATE_SETTINGS),eco,$$(OPENROAD_RUN) $(SCRIPTS)/eco.tcl)
-	$$(call run,$$($(3)_ENV) $$($(3)_LATE_VIEWS) $$(LATE_SETTINGS),eco_apply,$$(OPENROAD_RUN) $(SCRIPTS)/eco_apply.tcl)
+	$$(call run,$$($(3)_ENV) $$($(3)_LATE_VIEWS) $$($(3)_LATE_SETTINGS),eco,$$(OPENROAD_RUN) $(SCRIPTS)/eco.tcl)
+	$$(call run,$$($(3)_ENV) $$($(3)_LATE_VIEWS) $$($(3)_LATE_SETTINGS),eco_apply,$$(OPENROAD_RUN) $(SCRIPTS)/eco_apply.tcl)
 
 # Or with new cells, where slew or hold needs them, and the changed nets are routed again.
 $(2)/route_repair.stamp: $(2)/route.odb FORCE | $(2)/logs
-	$$(call stamp,$$< $$($(3)_LATE_DEPS) flow/sdc/$(1).sdc $(SCRIPTS)/load.tcl $(SCRIPTS)/route_repair.tcl $(SCRIPTS)/hold_repair.tcl $(SCRIPTS)/violations.tcl $(SCRIPTS)/routing_layers.tcl,$$($(3)_COMMON) $$($(3)_LATE_VIEWS) $$(FLOW_SETTINGS) $$(LATE_SETTINGS) $$(LAYOUT_THREADS))
+	$$(call stamp,$$< $$($(3)_LATE_DEPS) flow/sdc/$(1).sdc $(SCRIPTS)/load.tcl $(SCRIPTS)/route_repair.tcl $(SCRIPTS)/hold_repair.tcl $(SCRIPTS)/violations.tcl $(SCRIPTS)/routing_layers.tcl,$$($(3)_COMMON) $$($(3)_LATE_VIEWS) $$(FLOW_SETTINGS) $$($(3)_LATE_SETTINGS) $$(LAYOUT_THREADS))
 $(2)/route_repair.odb: $(2)/route_repair.stamp
-	$$(call run,$$($(3)_ENV) $$($(3)_LATE_VIEWS) $$(LATE_SETTINGS),route_repair,$$(OPENROAD_RUN) $(SCRIPTS)/route_repair.tcl)
+	$$(call run,$$($(3)_ENV) $$($(3)_LATE_VIEWS) $$($(3)_LATE_SETTINGS),route_repair,$$(OPENROAD_RUN) $(SCRIPTS)/route_repair.tcl)
 
 # Then the last misses, on the repaired database, with only the nets that the edits touch routed
 # again. The route repair's last router markers name nets to route again too.
 $(2)/route_eco.stamp: $(2)/route_repair.odb FORCE | $(2)/logs
-	$$(call stamp,$$< $(2)/reports/route_repair_drc.rpt $$($(3)_LATE_DEPS) flow/sdc/$(1).sdc $(SCRIPTS)/load.tcl $(SCRIPTS)/route_eco.tcl $(SCRIPTS)/eco_figures.tcl $(SCRIPTS)/clock_leaves.tcl $(SCRIPTS)/violations.tcl $(SCRIPTS)/routing_layers.tcl,$$($(3)_COMMON) $$($(3)_LATE_VIEWS) $$(FLOW_SETTINGS) $$(LATE_SETTINGS) $$(LAYOUT_THREADS))
+	$$(call stamp,$$< $(2)/reports/route_repair_drc.rpt $$($(3)_LATE_DEPS) flow/sdc/$(1).sdc $(SCRIPTS)/load.tcl $(SCRIPTS)/route_eco.tcl $(SCRIPTS)/eco_figures.tcl $(SCRIPTS)/clock_leaves.tcl $(SCRIPTS)/violations.tcl $(SCRIPTS)/routing_layers.tcl,$$($(3)_COMMON) $$($(3)_LATE_VIEWS) $$(FLOW_SETTINGS) $$($(3)_LATE_SETTINGS) $$(LAYOUT_THREADS))
 $(2)/route_eco.odb: $(2)/route_eco.stamp
-	$$(call run,$$($(3)_ENV) $$($(3)_LATE_VIEWS) $$(LATE_SETTINGS),route_eco,$$(OPENROAD_RUN) $(SCRIPTS)/route_eco.tcl)
+	$$(call run,$$($(3)_ENV) $$($(3)_LATE_VIEWS) $$($(3)_LATE_SETTINGS),route_eco,$$(OPENROAD_RUN) $(SCRIPTS)/route_eco.tcl)
 
 # And the nets that the route ECO leaves near the slew limit get their long runs moved to M6 and M7
 # in their own global routes; every net is then routed again in its global route.
 $(2)/wire_eco.stamp: $(2)/route_eco.odb FORCE | $(2)/logs
-	$$(call stamp,$$< $$($(3)_LATE_DEPS) flow/sdc/$(1).sdc $(SCRIPTS)/load.tcl $(SCRIPTS)/wire_eco.tcl $(SCRIPTS)/eco_figures.tcl $(SCRIPTS)/clock_leaves.tcl $(SCRIPTS)/violations.tcl $(SCRIPTS)/routing_layers.tcl,$$($(3)_COMMON) $$($(3)_LATE_VIEWS) $$(FLOW_SETTINGS) $$(LATE_SETTINGS) $$(WIRE_ECO_SETTINGS) $$(LAYOUT_THREADS))
+	$$(call stamp,$$< $$($(3)_LATE_DEPS) flow/sdc/$(1).sdc $(SCRIPTS)/load.tcl $(SCRIPTS)/wire_eco.tcl $(SCRIPTS)/eco_figures.tcl $(SCRIPTS)/clock_leaves.tcl $(SCRIPTS)/violations.tcl $(SCRIPTS)/routing_layers.tcl,$$($(3)_COMMON) $$($(3)_LATE_VIEWS) $$(FLOW_SETTINGS) $$($(3)_LATE_SETTINGS) $$(WIRE_ECO_SETTINGS) $$(LAYOUT_THREADS))
 $(2)/wire_eco.odb: $(2)/wire_eco.stamp
-	$$(call run,$$($(3)_ENV) $$($(3)_LATE_VIEWS) $$(LATE_SETTINGS) $$(WIRE_ECO_SETTINGS),wire_eco,$$(OPENROAD_RUN) $(SCRIPTS)/wire_eco.tcl)
+	$$(call run,$$($(3)_ENV) $$($(3)_LATE_VIEWS) $$($(3)_LATE_SETTINGS) $$(WIRE_ECO_SETTINGS),wire_eco,$$(OPENROAD_RUN) $(SCRIPTS)/wire_eco.tcl)
 
 $(2)/final.stamp: $(2)/$($(3)_FINAL_SOURCE).odb $$($(3)_REPORT_DEPS) FORCE | $(2)/logs
-	$$(call stamp,$$< $$($(3)_REPORT_DEPS) flow/sdc/$(1).sdc $(SCRIPTS)/load.tcl $(SCRIPTS)/final.tcl,$$($(3)_COMMON) $$($(3)_REPORT_VIEWS) $$(FLOW_SETTINGS) $$(LATE_SETTINGS) FINAL_SOURCE=$($(3)_FINAL_SOURCE) $$(LAYOUT_THREADS))
+	$$(call stamp,$$< $$($(3)_REPORT_DEPS) flow/sdc/$(1).sdc $(SCRIPTS)/load.tcl $(SCRIPTS)/final.tcl,$$($(3)_COMMON) $$($(3)_REPORT_VIEWS) $$(FLOW_SETTINGS) $$($(3)_LATE_SETTINGS) FINAL_SOURCE=$($(3)_FINAL_SOURCE) $$(LAYOUT_THREADS))
 $(2)/final.odb: $(2)/final.stamp
-	$$(call run,$$($(3)_ENV) $$($(3)_REPORT_VIEWS) $$(LATE_SETTINGS) FINAL_SOURCE=$($(3)_FINAL_SOURCE),final,$$(OPENROAD_RUN) $(SCRIPTS)/final.tcl)
+	$$(call run,$$($(3)_ENV) $$($(3)_REPORT_VIEWS) $$($(3)_LATE_SETTINGS) FINAL_SOURCE=$($(3)_FINAL_SOURCE),final,$$(OPENROAD_RUN) $(SCRIPTS)/final.tcl)
 # The final stage writes these beside its database. The empty recipe makes make read their dates
 # again once the database is remade; without it a rebuilt layout kept the GDS of the run before.
 $(2)/final.def $(2)/final.v $(2)/final.spef: $(2)/final.odb ;
@@ -353,9 +368,9 @@ $(TOP_WIRE_ECO_2)/logs:
 $(TOP_WIRE_ECO_2)/route_eco.odb: $(TOP_DIR)/wire_eco.odb | $(TOP_WIRE_ECO_2)/logs
 	cp $< $@
 $(TOP_WIRE_ECO_2)/wire_eco.stamp: $(TOP_WIRE_ECO_2)/route_eco.odb FORCE | $(TOP_WIRE_ECO_2)/logs
-	$(call stamp,$< $(TOP_LATE_DEPS) flow/sdc/$(TOP).sdc $(SCRIPTS)/load.tcl $(SCRIPTS)/wire_eco.tcl $(SCRIPTS)/eco_figures.tcl $(SCRIPTS)/clock_leaves.tcl $(SCRIPTS)/violations.tcl $(SCRIPTS)/routing_layers.tcl,$(TOP_COMMON) $(TOP_LATE_VIEWS) $(FLOW_SETTINGS) $(LATE_SETTINGS) $(WIRE_ECO_SETTINGS) $(LAYOUT_THREADS))
+	$(call stamp,$< $(TOP_LATE_DEPS) flow/sdc/$(TOP).sdc $(SCRIPTS)/load.tcl $(SCRIPTS)/wire_eco.tcl $(SCRIPTS)/eco_figures.tcl $(SCRIPTS)/clock_leaves.tcl $(SCRIPTS)/violations.tcl $(SCRIPTS)/routing_layers.tcl,$(TOP_COMMON) $(TOP_LATE_VIEWS) $(FLOW_SETTINGS) $(TOP_LATE_SETTINGS) $(WIRE_ECO_SETTINGS) $(LAYOUT_THREADS))
 $(TOP_WIRE_ECO_2)/wire_eco.odb: $(TOP_WIRE_ECO_2)/wire_eco.stamp
-	$(call run,$(TOP_ENV) $(TOP_LATE_VIEWS) $(LATE_SETTINGS) $(WIRE_ECO_SETTINGS) LEVEL_DIR=$(TOP_WIRE_ECO_2),wire_eco,$(OPENROAD_RUN) $(SCRIPTS)/wire_eco.tcl)
+	$(call run,$(TOP_ENV) $(TOP_LATE_VIEWS) $(TOP_LATE_SETTINGS) $(WIRE_ECO_SETTINGS) LEVEL_DIR=$(TOP_WIRE_ECO_2),wire_eco,$(OPENROAD_RUN) $(SCRIPTS)/wire_eco.tcl)
 
 BANK_MACRO_LEFS = $(SRAM_LEFS)
 TOP_MACRO_LEFS = $(SRAM_LEFS) $(BANK_DIR)/abstract/$(BANK).lef

@@ -450,8 +450,9 @@ proc register_tree_pins {} {
 }
 set gate_pads 0
 set gate_tolerance 11.0
+set gate_rounds [expr {$::env(GATE_PADS) ? 6 : 0}]
 set register_pins [register_tree_pins]
-for {set round 0} {$round < 6} {incr round} {
+for {set round 0} {$round < $gate_rounds} {incr round} {
     set target [mean_arrival $register_pins]
     set changed 0
     foreach branch [gate_branches] {
@@ -579,12 +580,14 @@ report_clock_skew -setup > $reports/cts_skew.rpt
 
 # SCAN ORDER
 # The chains are reordered along the tree's leaves (scan_order.tcl) before hold is repaired.
-source flow/scripts/scan_order.tcl
-set file [open $level_dir/reports/scan_order.rpt w]
-puts $file [join $::scan_order_report \n]
-close $file
-detailed_placement
-estimate_parasitics -placement
+if {$::env(SCAN_ORDER)} {
+    source flow/scripts/scan_order.tcl
+    set file [open $level_dir/reports/scan_order.rpt w]
+    puts $file [join $::scan_order_report \n]
+    close $file
+    detailed_placement
+    estimate_parasitics -placement
+}
 
 # REPAIR
 # Hold is repaired with margin, and the test controls are freed so that shift paths get repair too.

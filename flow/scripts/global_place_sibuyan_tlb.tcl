@@ -139,3 +139,21 @@ dict for {register cone} $cones {
     }
 }
 puts "bank band: $merge_cells merge gates held at their response registers"
+
+# CHAIN ENDS
+# A chain's last flip-flop drives its scan_out pin in func too, against half the period. The test
+# pins sit at the south mouth of the vertical channel, and the serpentine's own end lay at its
+# stripe's south edge, as far west or east as the stripe: in run r21 tc_rsp_entry[7] reached
+# scan_out[1] over 390 ps of buffered wire, 24.5 ps late at SS. Each chain therefore ends at the
+# flip-flop of its stripe nearest the mouth.
+set channel_west 0
+set channel_east [[$block getDieArea] xMax]
+foreach bank $banks {
+    set box [$bank getBBox]
+    if {([$box xMin] + [$box xMax]) / 2 < [[$block getDieArea] xMax] / 2} {
+        set channel_west [expr {max($channel_west, [$box xMax])}]
+    } else {
+        set channel_east [expr {min($channel_east, [$box xMin])}]
+    }
+}
+set chain_end_point [list [expr {($channel_west + $channel_east) / 2}] [[$block getDieArea] yMin]]

@@ -1,6 +1,7 @@
 # Scan chains by location. Each chain holds one clock domain, runs as a serpentine through its
 # stripe of the layout, and starts and ends at the edge that holds the test pins. At the top, the
-# first chains thread the hardened blocks' own chains.
+# first chains thread the hardened blocks' own chains. Where the level names a point for the chain
+# ends (chain_end_point, in DBU), each chain ends at the flop of its stripe nearest that point.
 set chain_count $::env(SCAN_CHAINS)
 set test_edge [dict get {tlb_bank north sibuyan_tlb south} $level]
 
@@ -182,9 +183,23 @@ foreach domain [lsort [dict keys $domains]] {
             }
             lappend walk {*}$sorted
         }
-        for {set index [expr {[llength $walk] - 1}]} {$index >= 0} {incr index -1} {
-            if {[may_end_chain [lindex $walk $index] $domain]} {
-                break
+        if {[info exists chain_end_point]} {
+            set index -1
+            lassign $chain_end_point end_x end_y
+            for {set candidate 0} {$candidate < [llength $walk]} {incr candidate} {
+                set flop [lindex $walk $candidate]
+                lassign [center_of $flop] x y
+                set distance [expr {abs($x - $end_x) + abs($y - $end_y)}]
+                if {($index < 0 || $distance < $nearest) && [may_end_chain $flop $domain]} {
+                    set index $candidate
+                    set nearest $distance
+                }
+            }
+        } else {
+            for {set index [expr {[llength $walk] - 1}]} {$index >= 0} {incr index -1} {
+                if {[may_end_chain [lindex $walk $index] $domain]} {
+                    break
+                }
             }
         }
         if {$index < 0} {

@@ -351,14 +351,16 @@ endef
 # that it selected under 266 ps, but one that it had not selected rose from 206 to 324 ps, since its
 # M3 run along the west edge had new neighbours; the second pass took it to 186 ps and left no pin
 # over the limit. TOP_FINAL_SOURCE names the stage that the final database comes from: route_eco,
-# wire_eco or wire_eco_2/wire_eco.
+# wire_eco or wire_eco_2/wire_eco. Both passes also move up the nets of the port paths with less than
+# WIRE_ECO_PORT_SLACK of setup slack.
 BANK_FINAL_SOURCE ?= eco
 TOP_FINAL_SOURCE ?= wire_eco_2/wire_eco
 WIRE_ECO_SLEW ?= 250
 WIRE_ECO_PROMOTE_UM ?= 10
 WIRE_ECO_WIDEN ?= 2
+WIRE_ECO_PORT_SLACK ?= 40
 WIRE_ECO_SETTINGS = WIRE_ECO_SLEW=$(WIRE_ECO_SLEW) WIRE_ECO_PROMOTE_UM=$(WIRE_ECO_PROMOTE_UM) \
-  WIRE_ECO_WIDEN=$(WIRE_ECO_WIDEN)
+  WIRE_ECO_WIDEN=$(WIRE_ECO_WIDEN) WIRE_ECO_PORT_SLACK=$(WIRE_ECO_PORT_SLACK)
 
 # The second pass works in a folder of its own, where the first pass's database stands as the
 # stage's input under the route ECO's name, so that the stage's script serves both passes as it is.

@@ -87,6 +87,58 @@ if {$parsed != $listed} {
 }
 set_max_transition 320 [current_design]
 puts "wire eco: $parsed pins over $threshold ps on [dict size $selected] nets"
+
+# PORT PATHS
+# The test, APB and pclk pins sit at the south mouth of the vertical channel, one bank row away
+# from the strip's registers. In run r21 the func path from tc_rsp_entry[7] to scan_out[1] ran 390
+# ps of buffered wire and missed its half-period budget by 24.5 ps at SS, and on the tree stage of
+# the next run the path to scan_out[0] was estimated 98.7 ps short. The nets of the worst setup path
+# from each input port and into each output port with less than WIRE_ECO_PORT_SLACK of slack are
+# moved up as well, and the slew of their sink pins on the path is reported after the move.
+set port_margin $::env(WIRE_ECO_PORT_SLACK)
+set port_paths [dict create]
+foreach port [concat [all_inputs] [all_outputs]] {
+    set name [get_full_name $port]
+    if {[get_property $port direction] eq "input"} {
+        set path [find_timing_paths -from $port -path_delay max]
+    } else {
+        set path [find_timing_paths -to $port -path_delay max]
+    }
+    if {$path eq {}} {
+        continue
+    }
+    set slack [get_property $path slack]
+    if {$slack eq "" || $slack >= $port_margin} {
+        continue
+    }
+    dict set port_paths $name $slack
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        set pin_name [get_full_name $pin]
+        if {[get_pins -quiet $pin_name] ne {}} {
+            if {[get_property $pin direction] ne "input"} {
+                continue
+            }
+            set net_name [[sta::sta_to_db_net [get_nets -of_objects $pin]] getName]
+        } elseif {[$block findBTerm $pin_name] ne "NULL" && [get_property $port direction] eq "output"} {
+            set net_name [[[$block findBTerm $pin_name] getNet] getName]
+        } else {
+            continue
+        }
+        if {[dict exists $clock_net_names $net_name]} {
+            continue
+        }
+        set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+        if {![dict exists $selected $net_name] || [dict get $selected $net_name] < $slew} {
+            dict set selected $net_name $slew
+        }
+        dict lappend pins_of $net_name $pin_name
+    }
+}
+dict for {name slack} $port_paths {
+    puts [format "wire eco: port %s, %.1f ps of setup slack" $name $slack]
+}
+puts "wire eco: [dict size $port_paths] port paths under $port_margin ps, [dict size $selected] nets in all"
 dict for {name slew} $selected {
     puts [format "wire eco: net %s, %.1f ps" $name $slew]
 }
@@ -304,11 +356,22 @@ dict for {name slew} $selected {
     lappend moved [format "%s %.1f %.1f" $name $slew $worst]
 }
 write_figures $reports/wire_eco.rpt $figures_before $figures_after \
-    [list threshold_ps $threshold nets_selected [dict size $selected] nets_moved $promoted_nets \
+    [list threshold_ps $threshold port_paths [dict size $port_paths] nets_selected [dict size $selected] \
+    nets_moved $promoted_nets \
     runs_moved $promoted_runs run_length_um [format %.1f $promoted_um]]
 set file [open $reports/wire_eco.rpt a]
 puts $file "net slew_before_ps slew_after_ps"
 foreach line $moved {
     puts $file $line
+}
+puts $file "port slack_before_ps slack_after_ps"
+dict for {name slack} $port_paths {
+    set port [get_ports $name]
+    if {[get_property $port direction] eq "input"} {
+        set path [find_timing_paths -from $port -path_delay max]
+    } else {
+        set path [find_timing_paths -to $port -path_delay max]
+    }
+    puts $file [format "%s %.1f %.1f" $name $slack [get_property $path slack]]
 }
 close $file

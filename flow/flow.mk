@@ -351,8 +351,8 @@ endef
 # that it selected under 266 ps, but one that it had not selected rose from 206 to 324 ps, since its
 # M3 run along the west edge had new neighbours; the second pass took it to 186 ps and left no pin
 # over the limit. TOP_FINAL_SOURCE names the stage that the final database comes from: route_eco,
-# wire_eco or wire_eco_2/wire_eco. Both passes also move up the nets of the port paths with less than
-# WIRE_ECO_PORT_SLACK of setup slack.
+# wire_eco or wire_eco_2/wire_eco. Both passes also move up the nets of the paths into output ports
+# with less than WIRE_ECO_PORT_SLACK of setup slack.
 BANK_FINAL_SOURCE ?= eco
 TOP_FINAL_SOURCE ?= wire_eco_2/wire_eco
 WIRE_ECO_SLEW ?= 250

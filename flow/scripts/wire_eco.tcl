@@ -93,17 +93,14 @@ puts "wire eco: $parsed pins over $threshold ps on [dict size $selected] nets"
 # from the strip's registers. In run r21 the func path from tc_rsp_entry[7] to scan_out[1] ran 390
 # ps of buffered wire and missed its half-period budget by 24.5 ps at SS, and on the tree stage of
 # the next run the path to scan_out[0] was estimated 98.7 ps short. The nets of the worst setup path
-# from each input port and into each output port with less than WIRE_ECO_PORT_SLACK of slack are
-# moved up as well, and the slew of their sink pins on the path is reported after the move.
+# into each output port with less than WIRE_ECO_PORT_SLACK of slack are moved up as well, and the
+# slew of their sink pins on the path is reported after the move. Input paths are left alone, since
+# no hold repair follows and a faster input wire takes hold slack from the capturing register.
 set port_margin $::env(WIRE_ECO_PORT_SLACK)
 set port_paths [dict create]
-foreach port [concat [all_inputs] [all_outputs]] {
+foreach port [all_outputs] {
     set name [get_full_name $port]
-    if {[get_property $port direction] eq "input"} {
-        set path [find_timing_paths -from $port -path_delay max]
-    } else {
-        set path [find_timing_paths -to $port -path_delay max]
-    }
+    set path [find_timing_paths -to $port -path_delay max]
     if {$path eq {}} {
         continue
     }
@@ -120,7 +117,7 @@ foreach port [concat [all_inputs] [all_outputs]] {
                 continue
             }
             set net_name [[sta::sta_to_db_net [get_nets -of_objects $pin]] getName]
-        } elseif {[$block findBTerm $pin_name] ne "NULL" && [get_property $port direction] eq "output"} {
+        } elseif {[$block findBTerm $pin_name] ne "NULL"} {
             set net_name [[[$block findBTerm $pin_name] getNet] getName]
         } else {
             continue
@@ -366,12 +363,7 @@ foreach line $moved {
 }
 puts $file "port slack_before_ps slack_after_ps"
 dict for {name slack} $port_paths {
-    set port [get_ports $name]
-    if {[get_property $port direction] eq "input"} {
-        set path [find_timing_paths -from $port -path_delay max]
-    } else {
-        set path [find_timing_paths -to $port -path_delay max]
-    }
+    set path [find_timing_paths -to [get_ports $name] -path_delay max]
     puts $file [format "%s %.1f %.1f" $name $slack [get_property $path slack]]
 }
 close $file

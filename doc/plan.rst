@@ -263,6 +263,14 @@ databases (run r17) found that this margin alone bought 70% of the bank's hold b
 top's. A bank's hold reads a few ps worse in flat timing than alone, which the flat timing check
 covers.
 
+Hold repair may use the library's delay cells (HB1xp67 to HB4xp67, RVT), which give more delay for
+their area than buffers but are about two and a half times slower at SS than at FF. On a port path
+whose setup and hold windows are both narrow they can use the whole setup window: in run r21 two
+HB4xp67 cells on the path from ``snp_valid`` kept 25 ps of setup at global route and missed by 15.6
+ps at sign-off, a drift of 40.6 ps. At the top the delay cells therefore go only where 50 ps of
+setup slack stays, which covers that drift, and a second pass with buffers alone mends the rest at
+the stage's own setup margin. The bank has no such path and repairs in one pass.
+
 Floorplan
 ---------
 
@@ -349,7 +357,10 @@ Scan chains are stitched by location after global placement. The bank has four c
 flip-flops. The top has eight: chain 7 holds the top's 55 ``pclk`` flip-flops, and chains 0 to 6 share the
 sixteen bank chains and the top's ``clk`` flip-flops so that each holds about 2,997 scan cells (two or three
 bank chains, then top flip-flops up to the mean). No chain mixes clocks, and none ends on a synchronizer's
-first stage. Once the clock tree stands, each chain keeps its flip-flops, its length, its bank segments and
+first stage. A chain's last flip-flop drives its ``scan_out`` pin in func mode too, against half the
+period, and the top's test pins are a bank row away from its registers, so each top chain ends at the
+flip-flop of its stripe nearest the south mouth, among those that placement may still move. Once the
+clock tree stands, each chain keeps its flip-flops, its length, its bank segments and
 its last flip-flop, and each run of flip-flops between them is reordered so that the flip-flops of one
 clock leaf follow each other, and the leaves of one parent buffer too. A hop between two leaves carries
 their skew and the derate on both clock paths after they part, which the hold repair otherwise pays for

@@ -1,5 +1,9 @@
 include = ["signoff/sibuyan_tlb.limits.toml", "signoff/sibuyan_tlb.bumps.toml"]
 design = "designs/sibuyan_tlb.json"
+# The mutants' equivalence proofs are given up after about a minute each. On a loaded machine the
+# proof of walk_tracker.sv:131 (oldest_offset bit 3 stuck at 1), which settles in time alone, ran out
+# and left one more survivor than the 85% bar allows, so the top's time-outs are doubled.
+patience = 2
 
 [files]
 synth = "build/sibuyan_tlb/synth.v"

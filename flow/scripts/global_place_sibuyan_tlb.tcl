@@ -145,7 +145,9 @@ puts "bank band: $merge_cells merge gates held at their response registers"
 # pins sit at the south mouth of the vertical channel, and the serpentine's own end lay at its
 # stripe's south edge, as far west or east as the stripe: in run r21 tc_rsp_entry[7] reached
 # scan_out[1] over 390 ps of buffered wire, 24.5 ps late at SS. Each chain therefore ends at the
-# flip-flop of its stripe nearest the mouth.
+# flip-flop of its stripe nearest the mouth, a held band register excepted: chain 0 first ended on
+# bank_batch_value[35], which the band holds in place, and its path to scan_out[0] was 160.8 ps
+# short at global route, its last net a 683 ps slew run to the pin.
 set channel_west 0
 set channel_east [[$block getDieArea] xMax]
 foreach bank $banks {

@@ -1,7 +1,9 @@
 # Scan chains by location. Each chain holds one clock domain, runs as a serpentine through its
 # stripe of the layout, and starts and ends at the edge that holds the test pins. At the top, the
 # first chains thread the hardened blocks' own chains. Where the level names a point for the chain
-# ends (chain_end_point, in DBU), each chain ends at the flop of its stripe nearest that point.
+# ends (chain_end_point, in DBU), each chain ends at the flop of its stripe nearest that point among
+# those that the second placement may move, so that timing-driven placement can still pull it
+# toward the test pin.
 set chain_count $::env(SCAN_CHAINS)
 set test_edge [dict get {tlb_bank north sibuyan_tlb south} $level]
 
@@ -190,7 +192,8 @@ foreach domain [lsort [dict keys $domains]] {
                 set flop [lindex $walk $candidate]
                 lassign [center_of $flop] x y
                 set distance [expr {abs($x - $end_x) + abs($y - $end_y)}]
-                if {($index < 0 || $distance < $nearest) && [may_end_chain $flop $domain]} {
+                if {($index < 0 || $distance < $nearest) && [$flop getPlacementStatus] ne "FIRM"
+                        && [may_end_chain $flop $domain]} {
                     set index $candidate
                     set nearest $distance
                 }

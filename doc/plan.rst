@@ -359,7 +359,7 @@ sixteen bank chains and the top's ``clk`` flip-flops so that each holds about 2,
 bank chains, then top flip-flops up to the mean). No chain mixes clocks, and none ends on a synchronizer's
 first stage. A chain's last flip-flop drives its ``scan_out`` pin in func mode too, against half the
 period, and the top's test pins are a bank row away from its registers, so each top chain ends at the
-flip-flop of its stripe nearest the south mouth. Once the
+flip-flop of its stripe nearest the south mouth, among those that placement may still move. Once the
 clock tree stands, each chain keeps its flip-flops, its length, its bank segments and
 its last flip-flop, and each run of flip-flops between them is reordered so that the flip-flops of one
 clock leaf follow each other, and the leaves of one parent buffer too. A hop between two leaves carries

@@ -37,7 +37,10 @@ figures and, for b1, its sign-off run's (``runs/r18-bank-hold.rst``). The r19 ro
 route in a build of its own (``runs/r19-top-hold.rst``), with the flow's own figures at the end of that
 stage. Run r20 rebuilt both levels with the flow of release 1.1's candidate in the working build folder
 (``runs/r20-release-candidate.rst``); the bank row is its sign-off run. Run r21 rebuilt both levels
-with the corrected scan order and the bank's fanout bound (``runs/r21-release-candidate.rst``).
+with the corrected scan order and the bank's fanout bound (``runs/r21-release-candidate.rst``). Run
+r22 rebuilt both levels from RTL with the issue-slot fix at the top (``runs/r22-issue-slot-top.rst``):
+the bank row is its sign-off run, and the two top rows are the flow's own figures at the end of the
+global-route stage, of a first top that was stopped in its route repair and of the second.
 
 .. list-table::
    :header-rows: 1
@@ -421,4 +424,34 @@ with the corrected scan order and the bank's fanout bound (``runs/r21-release-ca
      - not read
      - 0 (router)
      - 34,587
+     - 359.80 x 332.64
+   * - r22
+     - tlb_bank
+     - rebuilt from RTL with r21's flow; SIGNOFF PASS, 29 passed with ``lock``, r21's figures (``runs/r22-signoff-tlb_bank.txt``)
+     - +4.44 (sign-off)
+     - 0
+     - +6.04
+     - 0
+     - 0
+     - 25,282
+     - 173.34 x 115.56
+   * - r22 first top
+     - sibuyan_tlb
+     - global route, chains ending on held band registers; 714 + 410 hold buffers; stopped in its route repair
+     - -160.8 (flow, scan_out[0])
+     - -160.8
+     - +8.1 (FF, flow)
+     - 33
+     - not routed to its end
+     - not counted
+     - 359.80 x 332.64
+   * - r22 second top
+     - sibuyan_tlb
+     - global route, chains ending on movable flip-flops; 719 + 219 hold buffers; detailed route left 1 marker; route repair and later stages not finished
+     - +28.4 (flow)
+     - 0
+     - +8.3 (FF, flow)
+     - 32
+     - 1 (router, before route repair)
+     - not counted
      - 359.80 x 332.64

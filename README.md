@@ -16,9 +16,21 @@ records are in `runs/`.
 
 ## Status
 
-Release 1.1 is in progress: the same RTL and testbench, with hold repaired at its causes. Release 1.0
-stays at commit `88839d8`, with the figures below; `git checkout 88839d8 && make THREADS=8 signoff`
-from an empty build folder rebuilds it. The census of its hold buffers (`runs/r17-hold-census.rst`)
+Since release 1.0 one more RTL change has been made, in the top level alone: the issue slot now gives
+a waiting internal operation the slot after a fill's empty slot, so that no sequence of core requests
+keeps sweep reads, issue-slot invalidations and sync acknowledges waiting (commit `1cb52a3`;
+*Sibuyan-TLB interface*, section Issue slot). Before it, `PWC_FILL` and `PRT_FILL` offered in every
+cycle held every internal operation off and a sync was never acknowledged. The testbench's issue-slot
+check follows the corrected rule, and `test=throughput` has a last phase that fails on the RTL before
+the fix. The current design is therefore not signed off at the top. Run r22 rebuilt both levels from
+RTL: the bank, whose RTL did not change, gives SIGNOFF PASS with 29 passed and r21's figures
+(`runs/r22-signoff-tlb_bank.txt`); the top had reached its route repair, with +28.4 ps of setup at
+global route, when this was written, and has no sign-off run yet (`runs/r22-issue-slot-top.rst`).
+
+Release 1.0 stays at commit `88839d8`, with the figures below; `git checkout 88839d8 && make THREADS=8
+signoff` from an empty build folder rebuilds it. The release 1.1 work, hold repair at its causes, is
+deferred until the top is signed off with the issue-slot fix; its flow changes are in the tree and in
+run r22's layout. The census of its hold buffers (`runs/r17-hold-census.rst`)
 found 93% of a bank's 3,749 and 69% of the top's 11,693 on scan hops, and most of the rest bought by the
 flow's flat 20 ps hold margin. The flow now reorders each scan chain along the clock tree's leaves
 (`flow/scripts/scan_order.tcl`), lets hold repair use the library's delay cells
@@ -34,14 +46,17 @@ release 1.0) and cuts the flat clock skew from 89.0 to 81.4 ps, but it is not si
 by 15.6 ps on an input path whose two delay cells are slow at SS, and by 24.5 ps on the output path to
 `scan_out[1]`, two row-crossing nets are over the slew limit (348.4 ps), and one `pclk` clock pin has
 81 ps of slew at TT. Those misses, and flat timing's -48.8 ps on the same output paths, stand in
-`signoff/pending`. The release run from an empty build folder is not done yet. `make hold-budget` holds each level to 1,000 and 3,000 hold buffers.
+`signoff/pending`. For r22 the flow ends each top chain at the flip-flop nearest the test pins that
+placement may still move, lets the top's delay cells go only where 50 ps of setup slack stays, and has
+the wire ECO move up the nets of output-port paths with less than 40 ps of slack. `make hold-budget`
+holds each level to 1,000 and 3,000 hold buffers.
 
 Release 1.0 is the design at commit `88839d8` (`runs/release-1.0.rst`). Both levels are signed off.
 Run r15, `make THREADS=8 signoff` from an empty build folder in a fresh clone of that commit, rebuilt
 both levels from RTL and ended with `23 passed, 0 failed`: SIGNOFF PASS at each level and every project
 check (`runs/r15-empty-build.rst`). On its layouts the sign-off command passes with the release bars at
 both levels (`runs/r15-release-runs.rst`). Its `signoff/pending` was empty; the rows there now are the
-release 1.1 candidate's.
+top of runs r21 and r22.
 
 - `tlb_bank`: SIGNOFF PASS, 28 checks passed (`runs/r15-signoff-tlb_bank.txt`), and 29 with the
   release bars (`runs/r15-release-tlb_bank.txt`). Setup is met at SS by 0.08 ps, so the bank has no
@@ -121,8 +136,10 @@ Known weaknesses of the release 1.1 work, recorded in `runs/r17-hold-census.rst`
 
 RTL freeze: the RTL and the SRAM models are frozen at commit `42d25cc`, with `BATCH_DEPTH` 4. From here
 on an RTL change needs a reason from a report, a review or a failing test, written in its commit
-message. One has been made since: commit `534c9f5` takes the nest reset into the APB domain from its
-synchronizer's third stage, for the shift-mode slack miss of run r10's sign-off.
+message. Two have been made since: commit `534c9f5` takes the nest reset into the APB domain from its
+synchronizer's third stage, for the shift-mode slack miss of run r10's sign-off, and commit `1cb52a3`
+gives the slot after a fill's empty slot to a waiting internal operation, for a sync that back-to-back
+page-walk and partition-table cache fills kept from being acknowledged (a failing test).
 
 ## Targets and results
 

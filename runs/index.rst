@@ -40,7 +40,8 @@ stage. Run r20 rebuilt both levels with the flow of release 1.1's candidate in t
 with the corrected scan order and the bank's fanout bound (``runs/r21-release-candidate.rst``). Run
 r22 rebuilt both levels from RTL with the issue-slot fix at the top (``runs/r22-issue-slot-top.rst``):
 the bank row is its sign-off run, and the two top rows are the flow's own figures at the end of the
-global-route stage, of a first top that was stopped in its route repair and of the second.
+global-route stage, of a first top that was stopped in its route repair and of the second, whose row
+also gives its route repair's figures.
 
 .. list-table::
    :header-rows: 1
@@ -447,11 +448,11 @@ global-route stage, of a first top that was stopped in its route repair and of t
      - 359.80 x 332.64
    * - r22 second top
      - sibuyan_tlb
-     - global route, chains ending on movable flip-flops; 719 + 219 hold buffers; detailed route left 1 marker; route repair and later stages not finished
-     - +28.4 (flow)
+     - global route, chains ending on movable flip-flops; 719 + 219 hold buffers; route repair +10.8 ps at SS, +5.1 ps at FF, 9 slew pins, 39 more hold buffers; route ECO and later stages not finished
+     - +28.4 (flow, global route)
      - 0
      - +8.3 (FF, flow)
      - 32
-     - 1 (router, before route repair)
+     - 1 (router, after route repair)
      - not counted
      - 359.80 x 332.64

@@ -69,11 +69,22 @@ GR hold buffers        410           219
 =====================  ============  ==============
 
 The second top's detailed route took 56 minutes at 8 threads on a machine shared with the first top
-and the bank's sign-off, and left one router marker (M2 spacing at ``u_bank1``'s edge), which the route
-repair routes again. The route repair, the route ECO, both wire-ECO passes, the final stage and the
-top's sign-off had not ended when this record was written, so the current design has no sign-off
-figure at the top, and flat timing and the top's project checks were not run on it. The misses of
-run r21 stand in ``signoff/pending`` until they are.
+and the bank's sign-off, and left one router marker (M2 spacing at ``u_bank1``'s edge). The route
+repair took 87 minutes (23 in r21): it inserted 807 buffers in 473 nets for slew and 39 hold buffers
+(the delay-cell pass at the 50 ps setup margin, then buffers), routed all 35,082 nets again and left
+one marker, an M4 spacing at the same corner of ``u_bank1``. Its figures on the extracted routes
+(``reports/route_repair.rpt``)::
+
+    figure                           before      after
+    slow_setup_wns_ps                 -28.1       10.8
+    slow_setup_tns_ps                -149.0        0.0
+    fast_hold_wns_ps                  -20.8        5.1
+    slew_violations                     539          9
+
+The route ECO, both wire-ECO passes, the final stage and the top's sign-off had not ended when this
+record was written, so the current design has no sign-off figure at the top, and flat timing and the
+top's project checks were not run on it. The misses of run r21 stand in ``signoff/pending`` until
+they are.
 
 Checks run on this run's bank and netlists: ``make scan-flush-bank`` and ``make xcheck`` pass, and so do
 the self-tests of the target check, the scan flush, the four-state check, the SRAM power, the bump map
@@ -88,3 +99,7 @@ ended ``11 passed, 1 failed``: the top's mutants caught 25 of 30 against the 85%
 (``walk_tracker.sv:131``, ``oldest_offset`` bit 3 stuck at 1), which the bench's own mutant run proved
 equivalent, stayed undecided past the proof's minute on the loaded machine and counted as a survivor.
 The top's sign-off configuration now sets ``patience = 2``, which doubles its time-outs.
+
+A second dry run at ``4d4ccad``, with the layout run alone beside it, ended ``12 passed, 0 failed``;
+the top's mutants passed with survivors 5, 6, 20 and 29, all argued equivalent in
+``runs/function.rst``.

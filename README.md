@@ -24,8 +24,9 @@ cycle held every internal operation off and a sync was never acknowledged. The t
 check follows the corrected rule, and `test=throughput` has a last phase that fails on the RTL before
 the fix. The current design is therefore not signed off at the top. Run r22 rebuilt both levels from
 RTL: the bank, whose RTL did not change, gives SIGNOFF PASS with 29 passed and r21's figures
-(`runs/r22-signoff-tlb_bank.txt`); the top had reached its route repair, with +28.4 ps of setup at
-global route, when this was written, and has no sign-off run yet (`runs/r22-issue-slot-top.rst`).
+(`runs/r22-signoff-tlb_bank.txt`); the top had passed its route repair (+10.8 ps of setup at SS and
++5.1 ps of hold at FF on the flow's extraction, 9 slew pins left to the ECO stages) when this was
+written, and has no sign-off run yet (`runs/r22-issue-slot-top.rst`).
 
 Release 1.0 stays at commit `88839d8`, with the figures below; `git checkout 88839d8 && make THREADS=8
 signoff` from an empty build folder rebuilds it. The release 1.1 work, hold repair at its causes, is

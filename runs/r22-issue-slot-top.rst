@@ -13,7 +13,7 @@ on the old RTL the phase fails::
 
     BENCH FAIL cycle 3999: sync at edge 3190 not acknowledged within 807 cycles of back-to-back fills (0 internal slots)
 
-The build folder of the last session was gone, so both levels were rebuilt from RTL at 8 threads.
+The earlier build folder was no longer on the machine, so both levels were rebuilt from RTL at 8 threads.
 Besides the fix, the layout takes three flow changes aimed at run r21's top misses
 (``runs/r21-release-candidate.rst``):
 

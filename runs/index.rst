@@ -41,7 +41,8 @@ with the corrected scan order and the bank's fanout bound (``runs/r21-release-ca
 r22 rebuilt both levels from RTL with the issue-slot fix at the top (``runs/r22-issue-slot-top.rst``):
 the bank row is its sign-off run, and the two top rows are the flow's own figures at the end of the
 global-route stage, of a first top that was stopped in its route repair and of the second, whose row
-also gives its route repair's figures.
+also gives its route repair's figures. Run r23 built the same design and flow from an empty build
+folder to the top's final stage (``runs/r23-empty-build-top.rst``); each row is its sign-off run's.
 
 .. list-table::
    :header-rows: 1
@@ -455,4 +456,24 @@ also gives its route repair's figures.
      - 32
      - 1 (router, after route repair)
      - not counted
+     - 359.80 x 332.64
+   * - r23
+     - tlb_bank
+     - rebuilt from an empty build folder at ``7e360f2``; SIGNOFF PASS, 29 passed with ``lock``, the figures of r21 and r22 (``runs/r23-signoff-tlb_bank.txt``)
+     - +4.44 (sign-off)
+     - 0
+     - +6.04
+     - 0
+     - 0
+     - 25,282
+     - 173.34 x 115.56
+   * - r23
+     - sibuyan_tlb
+     - the current design to its final stage; 972 hold buffers; sign-off fails (slack: hold at FF; electrical: 7 ``pclk`` leaf-copy inputs), flat hold -30.4 ps at FF and flat skew 144.1 ps miss (``runs/r23-empty-build-top.rst``)
+     - +16.4 (sign-off)
+     - 0
+     - -1.6 (sign-off, FF)
+     - 32
+     - 0 (router)
+     - 34,619
      - 359.80 x 332.64

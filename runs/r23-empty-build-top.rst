@@ -1,0 +1,149 @@
+r23: the issue-slot design from an empty build folder, to the top's sign-off
+============================================================================
+
+Run r22's build folder was no longer on the machine, so this run rebuilt both levels from RTL at 8
+threads in an empty build folder, at commit ``7e360f2``: the design with the issue-slot fix
+(commit ``1cb52a3``) and run r22's flow, unchanged. It is the first layout of the current design to
+reach the top's final stage, its sign-off run and the project's checks.
+
+Commands and times (UTC, 2026-12-25):
+
+- ``make -j2 THREADS=8 bank top``, 00:10 to 03:08: the bank to its final database and views, and the
+  top to its final database and GDS. The bank's chain ended at 00:33; the top's floorplan to tree
+  stage ran beside it on its early views.
+- ``signoff run signoff/tlb_bank.toml`` (00:34 to 00:41), then the bank's checks and the self-tests
+  that need no top.
+- ``signoff run signoff/sibuyan_tlb.toml --record`` (03:09 to 03:33) beside the top's project checks.
+  Since it did not pass, the figures that it wrote to ``runs/signoff.csv`` were not kept.
+
+Bank
+----
+
+``SIGNOFF PASS tlb_bank: 29 passed`` with ``lock`` (``runs/r23-signoff-tlb_bank.txt``). Sorted and
+without run times, the output equals run r22's (``runs/r22-signoff-tlb_bank.txt``): setup +4.44 ps at
+SS, hold +6.04 ps at FF, 24.671 mW, 75 hold buffers. ``make scan-flush-bank`` and ``make xcheck`` pass,
+and so do the self-tests of the target check, the scan flush, the four-state check, the SRAM power, the
+bump map and table, the IR record and the hold budget.
+
+Top layout
+----------
+
+Each stage's time from its own time file, and the flow's own figures at its end (slow corner setup,
+fast corner hold, on the stage's parasitics):
+
+======================  ========  =============  ===========  =======================================
+stage                   time (s)  setup (SS)     hold (FF)    other
+======================  ========  =============  ===========  =======================================
+synthesis               33
+global placement        335
+placement               219
+tree stage              146       +17.6 ps       +4.5 ps      719 hold buffers
+global route            940       +28.4 ps       +8.3 ps      219 hold buffers
+detailed route          1,509                                 0 router markers
+route repair            1,910     +11.8 ps       +5.1 ps      802 buffers in 472 nets for slew, 34 hold buffers; 9 slew pins
+route ECO               2,105     +7.4 ps        +3.1 ps      553 buffers in 469 nets for slew; 0 markers
+wire ECO, first pass    1,510     +16.9 ps       +3.7 ps      49 nets moved up, 7 slew pins
+wire ECO, second pass   1,597     +16.4 ps       +3.2 ps      10 nets moved up, 7 slew pins
+final                   71        +16.4 ps       +3.2 ps
+======================  ========  =============  ===========  =======================================
+
+The route ECO's row gives its figures on the routed wires before its edits; its report has no column
+after them, and the first wire-ECO pass's figures before its own edits are +10.3 ps and +3.5 ps. Up to global route the figures equal those of r22's second top; its route repair
+inserted 807 buffers and 39 hold buffers and left one router marker, against 802, 34 and none here,
+so the two layouts part at detailed routing. The final top holds 972 hold buffers of 34,619 cells
+(``make hold-budget``).
+
+The flow's final slew report lists the 7 pins that sign-off lists below, and no others.
+
+Sign-off of the top
+-------------------
+
+``SIGNOFF FAIL sibuyan_tlb (not signed off): 26 passed; failed: clocks, record; open: slack,
+electrical`` (``runs/r23-signoff-sibuyan_tlb.txt``). ``drc``, ``lvs``, ``routing``, ``ir``, ``power``,
+``mutants``, ``lock`` and the other function checks pass. Setup is met: +16.4 ps at SS. The items::
+
+    OPEN  slack        hold/func/FF and hold/shift/FF: -1.6 ps, core_req_entry[73] to
+                       u_request_issue.entry[73]; 3 of 14,832 endpoints, -3.1 ps in all
+    OPEN  electrical   slew at SS, TT and FF in both modes: 7 pins over 320 ps, the inputs of
+                       clkbuf_split_pclk_2 to _8 (404.2 ps at SS, 424.4 ps at FF)
+    FAIL  clocks       every clock item passes; the pending row sibuyan_tlb:clocks has nothing under it
+    FAIL  record       the run was given --record, so nothing failed under the pending row
+
+r21's misses are gone: setup from ``snp_valid`` and to ``scan_out[1]`` is met, the two row-crossing
+slew pins are under the limit, and no clock pin is over 60 ps of slew at TT. The row
+``sibuyan_tlb:clocks`` is therefore removed from ``signoff/pending``; the slack and electrical rows now
+name this run's items.
+
+Project checks on the top
+-------------------------
+
+==========================  ======  ===================================================================
+check                       result  figures
+==========================  ======  ===================================================================
+check-final-targets         pass    both final databases
+scan-flush-top              pass    8 chains
+flat-timing                 FAIL    setup met in all four runs (func at SS +2.8 ps, top to bank); hold
+                                    at FF -30.4 ps, TNS -971.4 ps; hold at SS -14.3 ps, TNS -42.9 ps
+clock-insertion             FAIL    flat clk 407.9 to 552.0 ps at SS, skew 144.1 ps (limit 100); bank
+                                    entry 158.2 to 163.3 ps; pclk 226.7 to 331.4 ps, skew 104.7 ps
+slvt-share                  pass    bank 26.4%, top 13.1%, all 23.0%
+sram-power                  pass
+bump-table-check            pass
+hold-budget                 pass    bank 75, top 972
+flat-timing-selftest        pass
+clock-insertion-selftest    pass
+slvt-share-selftest         pass
+==========================  ======  ===================================================================
+
+Every flat hold miss is an input path from the core request port (``core_req_entry``, ``core_req_pid``,
+``core_req_lpid``) into ``u_request_issue``'s registers behind the port clock gate. The constraints
+time those inputs from the mean clock arrival of all sinks, which flat is mostly the banks' (283.9 ps
+at FF on the worst path), while the capturing register is clocked at 351.3 ps. So the flat hold misses
+follow from the clock skew below, and the top's own -1.6 ps from the same paths with the top's mean.
+
+Where the skew comes from
+-------------------------
+
+The sinks of ``build/flat/clock_flat.rpt`` (SS, no port drivers), by where their clock comes from:
+
+=============================================  ======  ===============
+sinks                                          count   arrival (ps)
+=============================================  ======  ===============
+the four banks                                 14,488  407.9 to 459.7
+top, register tree, ``clkbuf_2_0_0_clk_regs``  409     466.9 to 552.0
+top, register tree, its other three branches   1,706   463.3 to 496.7
+top, behind the 168 clock gates                4,395   464.2 to 518.1
+top, the ``u_prc_tag`` SRAM clock pin          1       421.9
+=============================================  ======  ===============
+
+236 top sinks arrive more than 100 ps after the earliest bank sink. The tree stage balanced the top's
+trees to a target of 502.5 ps with the bank pins estimated at 241.6 ps (``reports/cts_clock.rpt``); the
+routed bank pins are at 158.2 to 163.3 ps, 78 to 83 ps earlier, the gap that the README lists as a
+known weakness. In run r21 the top's trees came out close enough to the banks (flat 404.6 to
+486.0 ps); here the top's own sinks spread over 130 ps after routing, against 45 ps between the
+leaves' means at the tree stage, and the west branch behind ``clkbuf_2_0_0_clk_regs`` and
+``clkbuf_branch_clk_4`` is the latest. r21's database is no longer on the machine, so the difference
+between the two runs was not traced further.
+
+``pclk``: 48 of its 55 flip-flops sit at the south mouth (x 177 um, y 8.6 to 25.9 um), and 7 sit in the
+north at x 164 to 167 um, y 252 um: the APB reset synchronizer's three stages, ``nest_out_of_reset``,
+``u_apb_regs.request``, ``u_apb_regs.acknowledge_n_sync`` and ``u_apb_regs.held_select[3]``. The tree
+builder put both groups in one leaf, which the leaf split cut into copies, one for each northern
+flip-flop, all hung on the leaf's input net. That net, driven by ``wire9676`` at (134.8, 125.8) um,
+reaches the northern copies about 160 um away and the southern one about 140 um away with 60.9 fF,
+which gives the 404 to 424 ps slew at the copies' inputs and clocks the northern seven 105 ps after
+the earliest ``pclk`` flip-flop.
+
+A probe in OpenSTA on the flat netlist, which took out three of the four ``delaybuf`` cells at the
+register tree's root and kept the old parasitics of the merged net, moved the register tree only
+about 34 ps earlier and left a flat skew of 125.0 ps with the gated sinks up to 541.7 ps (with port
+drivers); it also worsened setup and hold on its unannotated wire. No ECO on the routed database was
+found that takes the skew under 100 ps, since both the register tree and the gated trees reach past
+the limit. The balance has to be mended at the tree stage and the layout rebuilt from there.
+
+What stays open
+---------------
+
+The current design is not signed off at the top: sign-off's slack and electrical items, flat timing and
+the flat clock skew miss, each in ``signoff/pending``. The bank is signed off. Release 1.0 (commit
+``88839d8``) is unaffected.

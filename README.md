@@ -22,16 +22,22 @@ keeps sweep reads, issue-slot invalidations and sync acknowledges waiting (commi
 *Sibuyan-TLB interface*, section Issue slot). Before it, `PWC_FILL` and `PRT_FILL` offered in every
 cycle held every internal operation off and a sync was never acknowledged. The testbench's issue-slot
 check follows the corrected rule, and `test=throughput` has a last phase that fails on the RTL before
-the fix. The current design is therefore not signed off at the top. Run r22 rebuilt both levels from
-RTL: the bank, whose RTL did not change, gives SIGNOFF PASS with 29 passed and r21's figures
-(`runs/r22-signoff-tlb_bank.txt`); the top had passed its route repair (+10.8 ps of setup at SS and
-+5.1 ps of hold at FF on the flow's extraction, 9 slew pins left to the ECO stages) when this was
-written, and has no sign-off run yet (`runs/r22-issue-slot-top.rst`).
+the fix. The current design is not signed off at the top. Run r23 built it from an empty build folder
+(`runs/r23-empty-build-top.rst`): the bank, whose RTL did not change, gives SIGNOFF PASS with 29 passed
+and the figures of runs r21 and r22 (`runs/r23-signoff-tlb_bank.txt`). The top meets setup (+16.4 ps
+at SS), and its routing, DRC, LVS, grid, drop, power, clocks and function checks pass, but sign-off
+fails it (`runs/r23-signoff-sibuyan_tlb.txt`): hold misses by 1.6 ps at FF on three core request
+inputs, and 7 pins over the slew limit (404 to 424 ps) are the inputs of the `pclk` leaf copies that
+the leaf split hung on one long net. Flat timing misses hold on the same inputs (-30.4 ps at FF), and
+the flat clock skew is 144.1 ps against the specification's 100 ps: the routed bank pins are 78 to
+83 ps earlier than the tree stage estimated, and the top's own sinks spread over 130 ps after routing.
+No ECO on the routed database was found that takes the skew under the limit; the balance has to be
+mended at the tree stage. Each miss stands in `signoff/pending`.
 
 Release 1.0 stays at commit `88839d8`, with the figures below; `git checkout 88839d8 && make THREADS=8
 signoff` from an empty build folder rebuilds it. The release 1.1 work, hold repair at its causes, is
 deferred until the top is signed off with the issue-slot fix; its flow changes are in the tree and in
-run r22's layout. The census of its hold buffers (`runs/r17-hold-census.rst`)
+the layouts of runs r22 and r23. The census of its hold buffers (`runs/r17-hold-census.rst`)
 found 93% of a bank's 3,749 and 69% of the top's 11,693 on scan hops, and most of the rest bought by the
 flow's flat 20 ps hold margin. The flow now reorders each scan chain along the clock tree's leaves
 (`flow/scripts/scan_order.tcl`), lets hold repair use the library's delay cells
@@ -46,18 +52,18 @@ FF, 24.671 mW (`runs/r21-release-candidate.rst`). Its top holds 1,030 hold buffe
 release 1.0) and cuts the flat clock skew from 89.0 to 81.4 ps, but it is not signed off: setup misses
 by 15.6 ps on an input path whose two delay cells are slow at SS, and by 24.5 ps on the output path to
 `scan_out[1]`, two row-crossing nets are over the slew limit (348.4 ps), and one `pclk` clock pin has
-81 ps of slew at TT. Those misses, and flat timing's -48.8 ps on the same output paths, stand in
-`signoff/pending`. For r22 the flow ends each top chain at the flip-flop nearest the test pins that
+81 ps of slew at TT. For r22 the flow ends each top chain at the flip-flop nearest the test pins that
 placement may still move, lets the top's delay cells go only where 50 ps of setup slack stays, and has
-the wire ECO move up the nets of output-port paths with less than 40 ps of slack. `make hold-budget`
-holds each level to 1,000 and 3,000 hold buffers.
+the wire ECO move up the nets of output-port paths with less than 40 ps of slack; on r23's layout,
+built with that flow, r21's misses are gone and others stand (above). `make hold-budget` holds each
+level to 1,000 and 3,000 hold buffers.
 
 Release 1.0 is the design at commit `88839d8` (`runs/release-1.0.rst`). Both levels are signed off.
 Run r15, `make THREADS=8 signoff` from an empty build folder in a fresh clone of that commit, rebuilt
 both levels from RTL and ended with `23 passed, 0 failed`: SIGNOFF PASS at each level and every project
 check (`runs/r15-empty-build.rst`). On its layouts the sign-off command passes with the release bars at
 both levels (`runs/r15-release-runs.rst`). Its `signoff/pending` was empty; the rows there now are the
-top of runs r21 and r22.
+top of run r23.
 
 - `tlb_bank`: SIGNOFF PASS, 28 checks passed (`runs/r15-signoff-tlb_bank.txt`), and 29 with the
   release bars (`runs/r15-release-tlb_bank.txt`). Setup is met at SS by 0.08 ps, so the bank has no

@@ -134,12 +134,36 @@ reaches the northern copies about 160 um away and the southern one about 140 um 
 which gives the 404 to 424 ps slew at the copies' inputs and clocks the northern seven 105 ps after
 the earliest ``pclk`` flip-flop.
 
+The tree stage's own estimate (``cts.odb`` timed as the stage times it, with the port's driver) set
+against the routed arrivals above (without it), sink by sink:
+
+=============================================  =================  =================  ===============
+sinks                                          estimate (ps)      routed (ps)        routed - estimate
+=============================================  =================  =================  ===============
+bank clock pins                                241.0 to 242.2     158.2 to 163.3     -83 to -78
+top, ``clkbuf_2_1_0_clk_regs``                 483.0 to 498.7     463.3 to 476.7     -23.7 to -16.4
+top, ``clkbuf_2_2_0_clk_regs``                 484.5 to 502.7     475.6 to 496.7     -15.0 to 0.0
+top, ``clkbuf_2_3_0_clk_regs``                 496.2 to 520.4     473.1 to 495.4     -30.5 to -18.2
+top, ``clkbuf_2_0_0_clk_regs``                 485.0 to 534.1     466.9 to 552.0     -24.2 to +32.5
+top, behind clock gates                        484.3 to 527.9     464.2 to 518.1     -35.1 to +11.7
+top, ``u_prc_tag`` SRAM clock pin              445.6              421.9              -23.7
+=============================================  =================  =================  ===============
+
+Most top sinks route about 20 ps earlier than estimated, about what the port's driver adds to the
+estimate, while the bank pins route about 60 ps earlier still, and some sinks of the west branch up to
+52 ps later than the rest. So three things set the skew: the trunk to the bank pins, estimated with the
+same wire figures as the top's tree, routes much faster than the tree (the weakness noted in the
+README); the west branch routes later than estimated; and the estimate itself already spread the top's
+sinks over 88 ps with the ``u_prc_tag`` SRAM pin, and over 50 ps without it. The padding at the tree
+stage only delays the top's trees when they are early, so no stage delays the banks when the top is
+late.
+
 A probe in OpenSTA on the flat netlist, which took out three of the four ``delaybuf`` cells at the
 register tree's root and kept the old parasitics of the merged net, moved the register tree only
 about 34 ps earlier and left a flat skew of 125.0 ps with the gated sinks up to 541.7 ps (with port
-drivers); it also worsened setup and hold on its unannotated wire. No ECO on the routed database was
-found that takes the skew under 100 ps, since both the register tree and the gated trees reach past
-the limit. The balance has to be mended at the tree stage and the layout rebuilt from there.
+drivers); it also worsened setup and hold on its unannotated wire. Since the gated trees also reach
+past the limit and the top's own sinks spread over 130 ps, no ECO on the routed database was tried:
+the balance has to be mended at the tree stage and the top rebuilt from there.
 
 What stays open
 ---------------
@@ -147,3 +171,16 @@ What stays open
 The current design is not signed off at the top: sign-off's slack and electrical items, flat timing and
 the flat clock skew miss, each in ``signoff/pending``. The bank is signed off. Release 1.0 (commit
 ``88839d8``) is unaffected.
+
+What the next layout of the top has to change, from the figures above:
+
+- The tree stage has to time the bank trunk on the figures that it routes with, and delay the banks
+  (a pad in the trunk) when the top's trees are late against them, not only the top's trees when they
+  are early.
+- The west branch behind ``clkbuf_2_0_0_clk_regs`` and ``clkbuf_branch_clk_4`` routes up to 52 ps later
+  than the rest against its estimate; its long branch nets have to be shortened or split.
+- The ``u_prc_tag`` SRAM clock pin is estimated 40 ps before the top's flip-flops.
+- The ``pclk`` leaf split has to drive a distant group of flip-flops through its own buffered net, or
+  the tree builder has to see the northern group as a leaf of its own.
+
+Hold at FF on the core request inputs follows the balance, and is checked again on that layout.

@@ -158,6 +158,28 @@ sinks over 88 ps with the ``u_prc_tag`` SRAM pin, and over 50 ps without it. The
 stage only delays the top's trees when they are early, so no stage delays the banks when the top is
 late.
 
+The long clock nets show where the estimate parts from the routes. Along the clock path of
+``tc_req_entry[62]``, the latest sink, the estimate and the flat routed timing (both without the port's
+driver) agree within 8 ps on every stage but three: ``wire9671`` (85.3 against 111.3 ps), which drives
+the register tree's root wire ``net9663``, ``clkbuf_branch_clk_4`` (56.6 against 83.5 ps), at the end
+of ``clknet_2_0_0_clk_regs``, and the leaf's wire to the flip-flop (2.3 against 13.6 ps). Routed lengths from the final database (``report_wire_length
+-detailed_route``) against the spans of their pins:
+
+=============================  ============  ============  ===============================
+net                            pins' span    routed        layers (um)
+=============================  ============  ============  ===============================
+``net9663`` (register root)    149.1 um      215.9 um      M4 36.4, M5 119.8, M6 58.7
+``clknet_2_0_0_clk_regs``      124.7 um      194.8 um      M4 37.0, M5 122.1, M6 34.9
+``clk_trunk_root_out``         177.0 um      186.1 um      M4 136.0, M5 9.4, M6 40.7
+``clk_trunk_centre_out``       185.3 um      193.7 um      M4 70.7, M5 8.0, M6 114.3
+``net9667`` (``pclk`` copies)  --            294.1 um      M4 49.8, M5 223.2, M6 8.0, M7 10.4
+=============================  ============  ============  ===============================
+
+The tree stage times every clock wire at 32 ohm and 0.21 fF per um, the figures of the bank's short
+clock nets, while these nets route on M4 to M6 at 12 to 20 ohm per um. The trunk runs straight along
+the central channel and comes out much faster than its estimate; the tree's two long nets detour by
+45% and 56% around the banks and come out slower.
+
 A probe in OpenSTA on the flat netlist, which took out three of the four ``delaybuf`` cells at the
 register tree's root and kept the old parasitics of the merged net, moved the register tree only
 about 34 ps earlier and left a flat skew of 125.0 ps with the gated sinks up to 541.7 ps (with port

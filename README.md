@@ -30,9 +30,10 @@ fails it (`runs/r23-signoff-sibuyan_tlb.txt`): hold misses by 1.6 ps at FF on th
 inputs, and 7 pins over the slew limit (404 to 424 ps) are the inputs of the `pclk` leaf copies that
 the leaf split hung on one long net. Flat timing misses hold on the same inputs (-30.4 ps at FF), and
 the flat clock skew is 144.1 ps against the specification's 100 ps: the routed bank pins are 78 to
-83 ps earlier than the tree stage estimated, and the top's own sinks spread over 130 ps after routing.
-The top's own routed sinks spread over 130 ps, so no ECO on the routed database was tried; the balance
-has to be mended at the tree stage. Each miss stands in `signoff/pending`.
+83 ps earlier than the tree stage estimated, since it times every clock wire with the bank's short
+nets' figures, and the top's own sinks spread over 130 ps after routing, where two long tree nets
+detour around the banks. No ECO on the routed database was tried for that spread; the balance has to
+be mended at the tree stage. Each miss stands in `signoff/pending`.
 
 Release 1.0 stays at commit `88839d8`, with the figures below; `git checkout 88839d8 && make THREADS=8
 signoff` from an empty build folder rebuilds it. The release 1.1 work, hold repair at its causes, is

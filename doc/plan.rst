@@ -222,6 +222,16 @@ clock wire figures. The
 trees are built of SLVT buffers, because LVT ones gave the bank 297 ps from its pin to the latest flip-flop,
 against 251 ps with SLVT (run r03).
 
+The tree stage's estimate of the top's long clock nets is not good enough for that balance: the trunk
+runs straight along the central channel on M4 to M6 and routes faster than the bank's wire figures say,
+while the tree's long nets detour around the banks (run r23: bank pins 78 to 83 ps earlier than
+estimated, flat skew 144.1 ps). So after the last wire ECO the clock ECO balances the routed top on
+its extracted arrivals: buffers at the trunk's root delay the four banks until their registers lie no
+earlier than the latest top flip-flop less the 100 ps skew plus a 5 ps margin, an SRAM clock pin
+earlier than that gets buffers at its pin, ``pclk`` leaf copies that stand together are merged and a far
+group of them gets a buffer of its own where the vertical channel meets the central one, and input paths
+with less than 25 ps of hold slack at FF get a delay cell (run r24: flat skew 95.9 ps).
+
 Top-to-bank timing
 ~~~~~~~~~~~~~~~~~~
 

@@ -350,11 +350,11 @@ endef
 # for the nets that the new routes left near the limit: in run r14 the first pass took every net
 # that it selected under 266 ps, but one that it had not selected rose from 206 to 324 ps, since its
 # M3 run along the west edge had new neighbours; the second pass took it to 186 ps and left no pin
-# over the limit. TOP_FINAL_SOURCE names the stage that the final database comes from: route_eco,
-# wire_eco or wire_eco_2/wire_eco. Both passes also move up the nets of the paths into output ports
-# with less than WIRE_ECO_PORT_SLACK of setup slack.
+# over the limit. Both passes also move up the nets of the paths into output ports with less than
+# WIRE_ECO_PORT_SLACK of setup slack. TOP_FINAL_SOURCE names the stage that the final database comes
+# from: route_eco, wire_eco, wire_eco_2/wire_eco or clock_eco.
 BANK_FINAL_SOURCE ?= eco
-TOP_FINAL_SOURCE ?= wire_eco_2/wire_eco
+TOP_FINAL_SOURCE ?= clock_eco
 WIRE_ECO_SLEW ?= 250
 WIRE_ECO_PROMOTE_UM ?= 10
 WIRE_ECO_WIDEN ?= 2
@@ -373,6 +373,22 @@ $(TOP_WIRE_ECO_2)/wire_eco.stamp: $(TOP_WIRE_ECO_2)/route_eco.odb FORCE | $(TOP_
 	$(call stamp,$< $(TOP_LATE_DEPS) flow/sdc/$(TOP).sdc $(SCRIPTS)/load.tcl $(SCRIPTS)/wire_eco.tcl $(SCRIPTS)/eco_figures.tcl $(SCRIPTS)/clock_leaves.tcl $(SCRIPTS)/violations.tcl $(SCRIPTS)/routing_layers.tcl,$(TOP_COMMON) $(TOP_LATE_VIEWS) $(FLOW_SETTINGS) $(TOP_LATE_SETTINGS) $(WIRE_ECO_SETTINGS) $(LAYOUT_THREADS))
 $(TOP_WIRE_ECO_2)/wire_eco.odb: $(TOP_WIRE_ECO_2)/wire_eco.stamp
 	$(call run,$(TOP_ENV) $(TOP_LATE_VIEWS) $(TOP_LATE_SETTINGS) $(WIRE_ECO_SETTINGS) LEVEL_DIR=$(TOP_WIRE_ECO_2),wire_eco,$(OPENROAD_RUN) $(SCRIPTS)/wire_eco.tcl)
+
+# The clock ECO works on the second pass's database: it balances the banks' trunk, the top's SRAM
+# clocks and the pclk leaf copies on the routed clock arrivals, and puts hold cells on the input
+# paths (flow/scripts/clock_eco.tcl). CLOCK_ECO_SKEW is the plan's skew limit.
+CLOCK_ECO_SOURCE ?= wire_eco_2/wire_eco
+CLOCK_ECO_SKEW ?= 100
+CLOCK_ECO_MARGIN ?= 5
+CLOCK_ECO_HOLD_MARGIN ?= 25
+CLOCK_ECO_HOLD_CELL ?= HB1xp67_ASAP7_75t_R
+CLOCK_ECO_SETTINGS = CLOCK_ECO_SOURCE=$(CLOCK_ECO_SOURCE) CLOCK_ECO_SKEW=$(CLOCK_ECO_SKEW) \
+  CLOCK_ECO_MARGIN=$(CLOCK_ECO_MARGIN) CLOCK_ECO_HOLD_MARGIN=$(CLOCK_ECO_HOLD_MARGIN) \
+  CLOCK_ECO_HOLD_CELL=$(CLOCK_ECO_HOLD_CELL)
+$(TOP_DIR)/clock_eco.stamp: $(TOP_DIR)/$(CLOCK_ECO_SOURCE).odb FORCE | $(TOP_DIR)/logs
+	$(call stamp,$< $(TOP_LATE_DEPS) flow/sdc/$(TOP).sdc $(SCRIPTS)/load.tcl $(SCRIPTS)/clock_eco.tcl $(SCRIPTS)/eco_figures.tcl $(SCRIPTS)/clock_leaves.tcl $(SCRIPTS)/violations.tcl,$(TOP_COMMON) $(TOP_LATE_VIEWS) $(FLOW_SETTINGS) $(TOP_LATE_SETTINGS) $(CLOCK_ECO_SETTINGS) $(LAYOUT_THREADS))
+$(TOP_DIR)/clock_eco.odb: $(TOP_DIR)/clock_eco.stamp
+	$(call run,$(TOP_ENV) $(TOP_LATE_VIEWS) $(TOP_LATE_SETTINGS) $(CLOCK_ECO_SETTINGS),clock_eco,$(OPENROAD_RUN) $(SCRIPTS)/clock_eco.tcl)
 
 BANK_MACRO_LEFS = $(SRAM_LEFS)
 TOP_MACRO_LEFS = $(SRAM_LEFS) $(BANK_DIR)/abstract/$(BANK).lef
@@ -429,6 +445,7 @@ top-route-repair: $(TOP_DIR)/route_repair.odb
 top-route-eco: $(TOP_DIR)/route_eco.odb
 top-wire-eco: $(TOP_DIR)/wire_eco.odb
 top-wire-eco-2: $(TOP_WIRE_ECO_2)/wire_eco.odb
+top-clock-eco: $(TOP_DIR)/clock_eco.odb
 top-final: $(TOP_DIR)/final.odb $(TOP_DIR)/final.gds $(TOP_DIR)/final.png
 top-abstract: $(TOP_FINAL_VIEWS)
 top: top-final
@@ -440,4 +457,4 @@ FORCE:
 
 .PHONY: FORCE bank-synth bank-floorplan bank-pdn bank-global-place bank-place bank-cts bank-global-route \
   bank-route bank-eco bank-final bank-abstract bank-early-views bank top-synth top-floorplan top-pdn top-global-place top-place \
-  top-cts top-global-route top-route top-eco top-route-repair top-route-eco top-wire-eco top-wire-eco-2 top-final top-abstract top flow-clean
+  top-cts top-global-route top-route top-eco top-route-repair top-route-eco top-wire-eco top-wire-eco-2 top-clock-eco top-final top-abstract top flow-clean

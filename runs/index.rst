@@ -42,7 +42,9 @@ r22 rebuilt both levels from RTL with the issue-slot fix at the top (``runs/r22-
 the bank row is its sign-off run, and the two top rows are the flow's own figures at the end of the
 global-route stage, of a first top that was stopped in its route repair and of the second, whose row
 also gives its route repair's figures. Run r23 built the same design and flow from an empty build
-folder to the top's final stage (``runs/r23-empty-build-top.rst``); each row is its sign-off run's.
+folder to the top's final stage (``runs/r23-empty-build-top.rst``); each row is its sign-off run's. Run
+r24 added the clock ECO on r23's routed top (``runs/r24-clock-eco-top.rst``); its row is its sign-off
+run's.
 
 .. list-table::
    :header-rows: 1
@@ -476,4 +478,14 @@ folder to the top's final stage (``runs/r23-empty-build-top.rst``); each row is 
      - 32
      - 0 (router)
      - 34,619
+     - 359.80 x 332.64
+   * - r24
+     - sibuyan_tlb
+     - clock ECO on r23's routed top: 3 trunk pads, 1 SRAM pad, ``pclk`` branches, 21 input hold cells; flat skew 95.9 ps; sign-off fails hold at FF on 10 ``pclk`` paths (``runs/r24-clock-eco-top.rst``)
+     - +23.1 (sign-off)
+     - 0
+     - -7.1 (sign-off, FF)
+     - 32
+     - 0 (router)
+     - 34,640
      - 359.80 x 332.64

@@ -24,16 +24,17 @@ cycle held every internal operation off and a sync was never acknowledged. The t
 check follows the corrected rule, and `test=throughput` has a last phase that fails on the RTL before
 the fix. The current design is not signed off at the top. Run r23 built it from an empty build folder
 (`runs/r23-empty-build-top.rst`): the bank, whose RTL did not change, gives SIGNOFF PASS with 29 passed
-and the figures of runs r21 and r22 (`runs/r23-signoff-tlb_bank.txt`). The top meets setup (+16.4 ps
-at SS), and its routing, DRC, LVS, grid, drop, power, clocks and function checks pass, but sign-off
-fails it (`runs/r23-signoff-sibuyan_tlb.txt`): hold misses by 1.6 ps at FF on three core request
-inputs, and 7 pins over the slew limit (404 to 424 ps) are the inputs of the `pclk` leaf copies that
-the leaf split hung on one long net. Flat timing misses hold on the same inputs (-30.4 ps at FF), and
-the flat clock skew is 144.1 ps against the specification's 100 ps: the routed bank pins are 78 to
-83 ps earlier than the tree stage estimated, since it times every clock wire with the bank's short
-nets' figures, and the top's own sinks spread over 130 ps after routing, where two long tree nets
-detour around the banks. No ECO on the routed database was tried for that spread; the balance has to
-be mended at the tree stage. Each miss stands in `signoff/pending`.
+and the figures of runs r21 and r22 (`runs/r23-signoff-tlb_bank.txt`). Its top met setup, but missed
+hold on the core request inputs, had 7 `pclk` pins over the slew limit and a flat clock skew of
+144.1 ps against the specification's 100 ps: the tree stage times every clock wire with the bank's
+short nets' figures, so the trunk to the bank pins routed 78 to 83 ps earlier than estimated. Run r24
+(`runs/r24-clock-eco-top.rst`) adds a clock ECO on the routed top (`flow/scripts/clock_eco.tcl`), which
+pads the trunk, the early SRAM clock and the `pclk` branches by their routed arrivals and puts hold
+cells on the input paths. On its layout the flat skew is 95.9 ps (`make clock-insertion` passes), no
+pin is over the slew limit, setup is +23.1 ps at SS, and the core request inputs meet hold, flat and at
+the top. Sign-off still fails the top on one item (`runs/r24-signoff-sibuyan_tlb.txt`): hold misses by
+7.1 ps at FF on 10 `pclk` paths from `u_apb_regs.request`, which the ECO's `pclk` edits made early, and
+flat timing misses on the same paths. Both stand in `signoff/pending`.
 
 Release 1.0 stays at commit `88839d8`, with the figures below; `git checkout 88839d8 && make THREADS=8
 signoff` from an empty build folder rebuilds it. The release 1.1 work, hold repair at its causes, is
@@ -56,8 +57,9 @@ by 15.6 ps on an input path whose two delay cells are slow at SS, and by 24.5 ps
 81 ps of slew at TT. For r22 the flow ends each top chain at the flip-flop nearest the test pins that
 placement may still move, lets the top's delay cells go only where 50 ps of setup slack stays, and has
 the wire ECO move up the nets of output-port paths with less than 40 ps of slack; on r23's layout,
-built with that flow, r21's misses are gone and others stand (above). `make hold-budget` holds each
-level to 1,000 and 3,000 hold buffers.
+built with that flow, r21's misses are gone and others stood (above). `make hold-budget` holds each
+level to 1,000 and 3,000 hold buffers; it counts the resizer's `hold<N>` cells, so the clock ECO's
+hold cells (`clk_eco_hold_*`, 21 in r24) are not in its count.
 
 Release 1.0 is the design at commit `88839d8` (`runs/release-1.0.rst`). Both levels are signed off.
 Run r15, `make THREADS=8 signoff` from an empty build folder in a fresh clone of that commit, rebuilt
@@ -120,9 +122,13 @@ Known weaknesses, each recorded in `runs/r11-top-closure.rst`, `runs/r12-top-clo
   reroute block, and its own register search has two loops of one shape; the top's branch split repeats
   the grouping of the leaf split in `clock_leaves.tcl` (and of the bank's copy in `cts.tcl`); and
   `eco_figures.tcl` repeats the figure procedure of `eco.tcl` and `route_repair.tcl`; the wire ECO
-  repeats the route repair's and the route ECO's loop that takes up every signal wire. Sharing them would
-  change the stamped inputs of the signed-off bank's stages or of the top's finished ones, so they
-  stay until those stages are rebuilt for another reason.
+  repeats the route repair's and the route ECO's loop that takes up every signal wire; the clock ECO
+  repeats the route ECO's legalization and reroute block, and the bank-view reading of the top's tree
+  stage. Sharing them would change the stamped inputs of the signed-off bank's stages or of the top's
+  finished ones, so they stay until those stages are rebuilt for another reason.
+- The clock ECO counts its trunk and SRAM pads by their cell delays on a timer that has lost the cut
+  nets' parasitics, and takes the banks' registers from the bank view's clock tree paths, which in
+  r23 lay 17 ps before the flat arrivals; r24's flat skew met the limit by 4.1 ps.
 
 Known weaknesses of the release 1.1 work, recorded in `runs/r17-hold-census.rst` to
 `runs/r20-release-candidate.rst`:

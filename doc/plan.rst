@@ -230,7 +230,9 @@ its extracted arrivals: buffers at the trunk's root delay the four banks until t
 earlier than the latest top flip-flop less the 100 ps skew plus a 5 ps margin, an SRAM clock pin
 earlier than that gets buffers at its pin, ``pclk`` leaf copies that stand together are merged and a far
 group of them gets a buffer of its own where the vertical channel meets the central one, and input paths
-with less than 25 ps of hold slack at FF get a delay cell (run r24: flat skew 95.9 ps).
+with less than 25 ps of hold slack at FF get a delay cell (run r24: flat skew 95.9 ps). Its own timing
+after these edits lacks the cut nets' parasitics, so a hold ECO then repairs hold to 8 ps at FF on the
+extracted routes of the clock ECO (run r25: flat skew 95.1 ps, flat hold +4.7 ps at FF).
 
 Top-to-bank timing
 ~~~~~~~~~~~~~~~~~~

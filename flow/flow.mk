@@ -352,9 +352,9 @@ endef
 # M3 run along the west edge had new neighbours; the second pass took it to 186 ps and left no pin
 # over the limit. Both passes also move up the nets of the paths into output ports with less than
 # WIRE_ECO_PORT_SLACK of setup slack. TOP_FINAL_SOURCE names the stage that the final database comes
-# from: route_eco, wire_eco, wire_eco_2/wire_eco or clock_eco.
+# from: route_eco, wire_eco, wire_eco_2/wire_eco, clock_eco or hold_eco.
 BANK_FINAL_SOURCE ?= eco
-TOP_FINAL_SOURCE ?= clock_eco
+TOP_FINAL_SOURCE ?= hold_eco
 WIRE_ECO_SLEW ?= 250
 WIRE_ECO_PROMOTE_UM ?= 10
 WIRE_ECO_WIDEN ?= 2
@@ -389,6 +389,15 @@ $(TOP_DIR)/clock_eco.stamp: $(TOP_DIR)/$(CLOCK_ECO_SOURCE).odb FORCE | $(TOP_DIR
 	$(call stamp,$< $(TOP_LATE_DEPS) flow/sdc/$(TOP).sdc $(SCRIPTS)/load.tcl $(SCRIPTS)/clock_eco.tcl $(SCRIPTS)/eco_figures.tcl $(SCRIPTS)/clock_leaves.tcl $(SCRIPTS)/violations.tcl,$(TOP_COMMON) $(TOP_LATE_VIEWS) $(FLOW_SETTINGS) $(TOP_LATE_SETTINGS) $(CLOCK_ECO_SETTINGS) $(LAYOUT_THREADS))
 $(TOP_DIR)/clock_eco.odb: $(TOP_DIR)/clock_eco.stamp
 	$(call run,$(TOP_ENV) $(TOP_LATE_VIEWS) $(TOP_LATE_SETTINGS) $(CLOCK_ECO_SETTINGS),clock_eco,$(OPENROAD_RUN) $(SCRIPTS)/clock_eco.tcl)
+
+# The hold ECO repairs hold on the clock ECO's routed and extracted database (flow/scripts/hold_eco.tcl).
+HOLD_ECO_SOURCE ?= clock_eco
+HOLD_ECO_MARGIN ?= 8
+HOLD_ECO_SETTINGS = HOLD_ECO_SOURCE=$(HOLD_ECO_SOURCE) HOLD_ECO_MARGIN=$(HOLD_ECO_MARGIN)
+$(TOP_DIR)/hold_eco.stamp: $(TOP_DIR)/$(HOLD_ECO_SOURCE).odb FORCE | $(TOP_DIR)/logs
+	$(call stamp,$< $(TOP_LATE_DEPS) flow/sdc/$(TOP).sdc $(SCRIPTS)/load.tcl $(SCRIPTS)/hold_eco.tcl $(SCRIPTS)/hold_repair.tcl $(SCRIPTS)/eco_figures.tcl $(SCRIPTS)/violations.tcl,$(TOP_COMMON) $(TOP_LATE_VIEWS) $(FLOW_SETTINGS) $(TOP_LATE_SETTINGS) $(HOLD_ECO_SETTINGS) $(LAYOUT_THREADS))
+$(TOP_DIR)/hold_eco.odb: $(TOP_DIR)/hold_eco.stamp
+	$(call run,$(TOP_ENV) $(TOP_LATE_VIEWS) $(TOP_LATE_SETTINGS) $(HOLD_ECO_SETTINGS),hold_eco,$(OPENROAD_RUN) $(SCRIPTS)/hold_eco.tcl)
 
 BANK_MACRO_LEFS = $(SRAM_LEFS)
 TOP_MACRO_LEFS = $(SRAM_LEFS) $(BANK_DIR)/abstract/$(BANK).lef
@@ -446,6 +455,7 @@ top-route-eco: $(TOP_DIR)/route_eco.odb
 top-wire-eco: $(TOP_DIR)/wire_eco.odb
 top-wire-eco-2: $(TOP_WIRE_ECO_2)/wire_eco.odb
 top-clock-eco: $(TOP_DIR)/clock_eco.odb
+top-hold-eco: $(TOP_DIR)/hold_eco.odb
 top-final: $(TOP_DIR)/final.odb $(TOP_DIR)/final.gds $(TOP_DIR)/final.png
 top-abstract: $(TOP_FINAL_VIEWS)
 top: top-final
@@ -457,4 +467,4 @@ FORCE:
 
 .PHONY: FORCE bank-synth bank-floorplan bank-pdn bank-global-place bank-place bank-cts bank-global-route \
   bank-route bank-eco bank-final bank-abstract bank-early-views bank top-synth top-floorplan top-pdn top-global-place top-place \
-  top-cts top-global-route top-route top-eco top-route-repair top-route-eco top-wire-eco top-wire-eco-2 top-clock-eco top-final top-abstract top flow-clean
+  top-cts top-global-route top-route top-eco top-route-repair top-route-eco top-wire-eco top-wire-eco-2 top-clock-eco top-hold-eco top-final top-abstract top flow-clean

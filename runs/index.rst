@@ -43,8 +43,8 @@ the bank row is its sign-off run, and the two top rows are the flow's own figure
 global-route stage, of a first top that was stopped in its route repair and of the second, whose row
 also gives its route repair's figures. Run r23 built the same design and flow from an empty build
 folder to the top's final stage (``runs/r23-empty-build-top.rst``); each row is its sign-off run's. Run
-r24 added the clock ECO on r23's routed top (``runs/r24-clock-eco-top.rst``); its row is its sign-off
-run's.
+r24 added the clock ECO on r23's routed top (``runs/r24-clock-eco-top.rst``), and r25 the hold ECO
+after it (``runs/r25-hold-eco-top.rst``); each row is its sign-off run's.
 
 .. list-table::
    :header-rows: 1
@@ -488,4 +488,14 @@ run's.
      - 32
      - 0 (router)
      - 34,640
+     - 359.80 x 332.64
+   * - r25
+     - sibuyan_tlb
+     - hold ECO after r24's clock ECO: 31 hold cells; SIGNOFF PASS, 29 passed, figures recorded; flat timing and clock insertion pass (skew 95.1 ps) (``runs/r25-hold-eco-top.rst``)
+     - +9.4 (sign-off)
+     - 0
+     - +6.6 (sign-off, FF)
+     - 32
+     - 0 (router)
+     - 34,671
      - 359.80 x 332.64

@@ -7,7 +7,7 @@ broadcasts, holding each sync acknowledge until no walk can still fill a stale t
 one hardened bank partition, `tlb_bank`, placed four times under the top level `sibuyan_tlb`, with 23 SRAM
 macros in all.
 
-![routed top with its four banks, run r15](runs/sibuyan_tlb_final.png)
+![routed top with its four banks, run r25](runs/sibuyan_tlb_final.png)
 
 The specification is in `doc/`: `interface.rst` (ports, operations, encodings, ordering, registers and
 resets), `plan.rst` (units, partition boundary, clocks, floorplan and budgets), `design_review.rst` and
@@ -22,19 +22,22 @@ keeps sweep reads, issue-slot invalidations and sync acknowledges waiting (commi
 *Sibuyan-TLB interface*, section Issue slot). Before it, `PWC_FILL` and `PRT_FILL` offered in every
 cycle held every internal operation off and a sync was never acknowledged. The testbench's issue-slot
 check follows the corrected rule, and `test=throughput` has a last phase that fails on the RTL before
-the fix. The current design is not signed off at the top. Run r23 built it from an empty build folder
+the fix. The current design is signed off at both levels. Run r23 built it from an empty build folder
 (`runs/r23-empty-build-top.rst`): the bank, whose RTL did not change, gives SIGNOFF PASS with 29 passed
 and the figures of runs r21 and r22 (`runs/r23-signoff-tlb_bank.txt`). Its top met setup, but missed
 hold on the core request inputs, had 7 `pclk` pins over the slew limit and a flat clock skew of
 144.1 ps against the specification's 100 ps: the tree stage times every clock wire with the bank's
-short nets' figures, so the trunk to the bank pins routed 78 to 83 ps earlier than estimated. Run r24
-(`runs/r24-clock-eco-top.rst`) adds a clock ECO on the routed top (`flow/scripts/clock_eco.tcl`), which
-pads the trunk, the early SRAM clock and the `pclk` branches by their routed arrivals and puts hold
-cells on the input paths. On its layout the flat skew is 95.9 ps (`make clock-insertion` passes), no
-pin is over the slew limit, setup is +23.1 ps at SS, and the core request inputs meet hold, flat and at
-the top. Sign-off still fails the top on one item (`runs/r24-signoff-sibuyan_tlb.txt`): hold misses by
-7.1 ps at FF on 10 `pclk` paths from `u_apb_regs.request`, which the ECO's `pclk` edits made early, and
-flat timing misses on the same paths. Both stand in `signoff/pending`.
+short nets' figures, so the trunk to the bank pins routed 78 to 83 ps earlier than estimated. Two ECO
+stages on the routed top close it. The clock ECO (`flow/scripts/clock_eco.tcl`, run r24,
+`runs/r24-clock-eco-top.rst`) pads the trunk, the early SRAM clock and the `pclk` branches by their
+routed arrivals and puts hold cells on the input paths; the hold ECO (`flow/scripts/hold_eco.tcl`, run
+r25, `runs/r25-hold-eco-top.rst`) then repairs the hold that the `pclk` edits left (-7.1 ps at FF) on
+the extracted routes. On r25's layout the top gives SIGNOFF PASS with 29 passed
+(`runs/r25-signoff-sibuyan_tlb.txt`; setup +9.4 ps at SS, hold +6.6 ps at FF, no pin over the slew
+limit), flat timing passes in both modes at SS and FF (+4.4 ps of setup at SS), `make clock-insertion`
+passes (flat skew 95.1 ps), and every project check passes. The layout was built stage by stage in
+r23's build folder; no run has yet rebuilt it in one `make signoff` from an empty build folder.
+`signoff/pending` is empty, and `runs/signoff.csv` holds r25's top figures.
 
 Release 1.0 stays at commit `88839d8`, with the figures below; `git checkout 88839d8 && make THREADS=8
 signoff` from an empty build folder rebuilds it. The release 1.1 work, hold repair at its causes, is
@@ -59,14 +62,13 @@ placement may still move, lets the top's delay cells go only where 50 ps of setu
 the wire ECO move up the nets of output-port paths with less than 40 ps of slack; on r23's layout,
 built with that flow, r21's misses are gone and others stood (above). `make hold-budget` holds each
 level to 1,000 and 3,000 hold buffers; it counts the resizer's `hold<N>` cells, so the clock ECO's
-hold cells (`clk_eco_hold_*`, 21 in r24) are not in its count.
+hold cells (`clk_eco_hold_*`, 21 in r24 and r25) are not in its count.
 
 Release 1.0 is the design at commit `88839d8` (`runs/release-1.0.rst`). Both levels are signed off.
 Run r15, `make THREADS=8 signoff` from an empty build folder in a fresh clone of that commit, rebuilt
 both levels from RTL and ended with `23 passed, 0 failed`: SIGNOFF PASS at each level and every project
 check (`runs/r15-empty-build.rst`). On its layouts the sign-off command passes with the release bars at
-both levels (`runs/r15-release-runs.rst`). Its `signoff/pending` was empty; the rows there now are the
-top of run r23.
+both levels (`runs/r15-release-runs.rst`). Its `signoff/pending` was empty, as the current design's is.
 
 - `tlb_bank`: SIGNOFF PASS, 28 checks passed (`runs/r15-signoff-tlb_bank.txt`), and 29 with the
   release bars (`runs/r15-release-tlb_bank.txt`). Setup is met at SS by 0.08 ps, so the bank has no
@@ -124,11 +126,13 @@ Known weaknesses, each recorded in `runs/r11-top-closure.rst`, `runs/r12-top-clo
   `eco_figures.tcl` repeats the figure procedure of `eco.tcl` and `route_repair.tcl`; the wire ECO
   repeats the route repair's and the route ECO's loop that takes up every signal wire; the clock ECO
   repeats the route ECO's legalization and reroute block, and the bank-view reading of the top's tree
-  stage. Sharing them would change the stamped inputs of the signed-off bank's stages or of the top's
+  stage; the hold ECO repeats the same block and the route repair's hold call. Sharing them would change the stamped inputs of the signed-off bank's stages or of the top's
   finished ones, so they stay until those stages are rebuilt for another reason.
 - The clock ECO counts its trunk and SRAM pads by their cell delays on a timer that has lost the cut
   nets' parasitics, and takes the banks' registers from the bank view's clock tree paths, which in
-  r23 lay 17 ps before the flat arrivals; r24's flat skew met the limit by 4.1 ps.
+  r23 lay 17 ps before the flat arrivals; r25's flat skew meets the limit by 4.9 ps.
+- The hold ECO repairs hold on the flow's timing of the top with the banks' views, as the route repair
+  does; the flat timing after it passes at FF by 4.7 ps.
 
 Known weaknesses of the release 1.1 work, recorded in `runs/r17-hold-census.rst` to
 `runs/r20-release-candidate.rst`:
@@ -159,7 +163,11 @@ page-walk and partition-table cache fills kept from being acknowledged (a failin
 
 Figures name the run in `runs/` that produced them; `runs/index.rst` has the table of runs. Run r15's
 figures come from commit `88839d8`, the release commit, built from an empty build folder; the outline
-rows name the runs that fixed the outlines, which r15 keeps.
+rows name the runs that fixed the outlines, which r15 keeps. The table is release 1.0's; for the current
+design the bank's figures are r15's but for its hold buffers (r23: 75), and the top's are r25's: sign-off
+setup +9.4 ps at SS and hold +6.6 ps at FF, flat setup +4.4 ps at SS and hold +4.7 ps at FF, flat clock
+insertion 456.9 to 552.0 ps with 95.1 ps of skew, 1,024 hold cells, SLVT share 13.0% at the top and
+23.0% in all (`runs/r25-hold-eco-top.rst`).
 
 | target | requirement | measured | run |
 |---|---|---|---|

@@ -396,9 +396,9 @@ One supply pair, VDD and VSS, is used at both levels.
   360 x 333 um top). Columns alternate VSS and VDD from the west, so VSS has 28 bumps and VDD 21.
 - Vias: the V6 arrays (M6 to M7) keep a 0.078 um cut pitch and the V8 arrays (M8 to M9) 0.114 um, the
   deck's spacing. An M7 to M6 crossing has 28 cuts (4 x 7), M8 to M7 161 and M9 to M8 256, as read
-  back from the signed-off top of run r10.
+  back from the top's sign-off database of run r10.
 
-The grid is sized here, at the floorplan, and is signed off unchanged. The bump map for sign-off is read
+The grid is sized here, at the floorplan, and goes to sign-off unchanged. The bump map for sign-off is read
 back from the top's grid by ``make bump-map``: each pad is given as points every 2 um along every M9 strap
 under it, since M9 is too thin for one point per bump.
 

@@ -16,28 +16,26 @@ records are in `runs/`.
 
 ## Status
 
-Since release 1.0 one more RTL change has been made, in the top level alone: the issue slot now gives
-a waiting internal operation the slot after a fill's empty slot, so that no sequence of core requests
+Since release 1.0 one more RTL change has been made, in the top level alone: the issue slot gives a
+waiting internal operation the slot after a fill's empty slot, so that no sequence of core requests
 keeps sweep reads, issue-slot invalidations and sync acknowledges waiting (commit `1cb52a3`;
-*Sibuyan-TLB interface*, section Issue slot). Before it, `PWC_FILL` and `PRT_FILL` offered in every
-cycle held every internal operation off and a sync was never acknowledged. The testbench's issue-slot
-check follows the corrected rule, and `test=throughput` has a last phase that fails on the RTL before
-the fix. The current design is signed off at both levels. Run r23 built it from an empty build folder
-(`runs/r23-empty-build-top.rst`): the bank, whose RTL did not change, gives SIGNOFF PASS with 29 passed
-and the figures of runs r21 and r22 (`runs/r23-signoff-tlb_bank.txt`). Its top met setup, but missed
-hold on the core request inputs, had 7 `pclk` pins over the slew limit and a flat clock skew of
-144.1 ps against the specification's 100 ps: the tree stage times every clock wire with the bank's
-short nets' figures, so the trunk to the bank pins routed 78 to 83 ps earlier than estimated. Two ECO
-stages on the routed top close it. The clock ECO (`flow/scripts/clock_eco.tcl`, run r24,
-`runs/r24-clock-eco-top.rst`) pads the trunk, the early SRAM clock and the `pclk` branches by their
-routed arrivals and puts hold cells on the input paths; the hold ECO (`flow/scripts/hold_eco.tcl`, run
-r25, `runs/r25-hold-eco-top.rst`) then repairs the hold that the `pclk` edits left (-7.1 ps at FF) on
-the extracted routes. On r25's layout the top gives SIGNOFF PASS with 29 passed
-(`runs/r25-signoff-sibuyan_tlb.txt`; setup +9.4 ps at SS, hold +6.6 ps at FF, no pin over the slew
-limit), flat timing passes in both modes at SS and FF (+4.4 ps of setup at SS), `make clock-insertion`
-passes (flat skew 95.1 ps), and every project check passes. The layout was built stage by stage in
-r23's build folder; no run has yet rebuilt it in one `make signoff` from an empty build folder.
-`signoff/pending` is empty, and `runs/signoff.csv` holds r25's top figures.
+*Sibuyan-TLB interface*, section Issue slot). The testbench's issue-slot check follows this rule, and
+`test=throughput` has a last phase that fails on the RTL before the fix.
+
+The current design is not signed off. It will be once one `make signoff` from an empty build folder
+gives SIGNOFF PASS at both levels and every project check passes; no such run of the current design has
+yet been recorded. Its best layout so far is run r25's (`runs/r25-hold-eco-top.rst`): run r23's
+layouts from an empty build folder (`runs/r23-empty-build-top.rst`), then, on r23's routed top, the two
+ECO stages that `make top` now ends with, run stage by stage in r23's build folder. The clock ECO
+(`flow/scripts/clock_eco.tcl`, run r24, `runs/r24-clock-eco-top.rst`) pads the trunk, the early SRAM
+clock and the `pclk` branches by their routed arrivals, since the tree stage's clock wire estimate
+does not hold for the top's long clock nets, and puts hold cells on the input paths; the hold ECO
+(`flow/scripts/hold_eco.tcl`, run r25) repairs hold on the extracted routes. On these layouts the bank
+gives SIGNOFF PASS with 29 passed (`runs/r23-signoff-tlb_bank.txt`; setup +4.44 ps at SS, hold
++6.04 ps at FF), the top gives SIGNOFF PASS with 29 passed (`runs/r25-signoff-sibuyan_tlb.txt`; setup
++9.4 ps at SS, hold +6.6 ps at FF, no pin over the slew limit), flat timing passes in both modes at SS
+and FF (+4.4 ps of setup at SS), `make clock-insertion` passes (flat skew 95.1 ps), and every project
+check passes. `signoff/pending` is empty, and `runs/signoff.csv` holds r25's top figures.
 
 Release 1.0 stays at commit `88839d8`, with the figures below; `git checkout 88839d8 && make THREADS=8
 signoff` from an empty build folder rebuilds it. The release 1.1 work, hold repair at its causes, is
@@ -97,7 +95,7 @@ both levels (`runs/r15-release-runs.rst`). Its `signoff/pending` was empty, as t
   computed; the windows that no draw took have not been checked for DRC.
 
 The bank's clock-tree stage keeps its own copy of the gate-subtree placement that the top's stage takes from `flow/scripts/clock_leaves.tcl`,
-so that the signed-off bank's tree is not rebuilt for a change of text alone. For the same reason the
+so that the bank's finished tree stage is not rebuilt for a change of text alone. For the same reason the
 top's route repair (`flow/scripts/route_repair.tcl`) repeats the figure report of the bank's ECO
 (`flow/scripts/eco.tcl`) rather than sharing it; the top's route ECO takes it from
 `flow/scripts/eco_figures.tcl`. The leaf split in `clock_leaves.tcl` counts the tree builder's dummy
@@ -126,7 +124,7 @@ Known weaknesses, each recorded in `runs/r11-top-closure.rst`, `runs/r12-top-clo
   `eco_figures.tcl` repeats the figure procedure of `eco.tcl` and `route_repair.tcl`; the wire ECO
   repeats the route repair's and the route ECO's loop that takes up every signal wire; the clock ECO
   repeats the route ECO's legalization and reroute block, and the bank-view reading of the top's tree
-  stage; the hold ECO repeats the same block and the route repair's hold call. Sharing them would change the stamped inputs of the signed-off bank's stages or of the top's
+  stage; the hold ECO repeats the same block and the route repair's hold call. Sharing them would change the stamped inputs of the bank's finished stages or of the top's
   finished ones, so they stay until those stages are rebuilt for another reason.
 - The clock ECO counts its trunk and SRAM pads by their cell delays on a timer that has lost the cut
   nets' parasitics, and takes the banks' registers from the bank view's clock tree paths, which in

@@ -491,7 +491,7 @@ after it (``runs/r25-hold-eco-top.rst``); each row is its sign-off run's.
      - 359.80 x 332.64
    * - r25
      - sibuyan_tlb
-     - hold ECO after r24's clock ECO: 31 hold cells; SIGNOFF PASS, 29 passed, figures recorded; flat timing and clock insertion pass (skew 95.1 ps) (``runs/r25-hold-eco-top.rst``)
+     - hold ECO after r24's clock ECO: 31 hold cells; SIGNOFF PASS, 29 passed, figures recorded; flat timing and clock insertion pass (skew 95.1 ps) (``runs/r25-hold-eco-top.rst``); with the release bars, SIGNOFF PASS at the top (30 passed) and on r23's bank (29) (``runs/r25-release-runs.rst``)
      - +9.4 (sign-off)
      - 0
      - +6.6 (sign-off, FF)

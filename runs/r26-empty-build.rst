@@ -1,0 +1,75 @@
+r26: ``make signoff`` of the current design from an empty build folder
+=======================================================================
+
+This run rebuilds both levels from RTL in one ``make THREADS=8 signoff``, from an empty build folder,
+in a fresh clone of commit ``ecc0c14`` (the clone lies beside the working checkout, so ``lock`` is
+judged). Later commits up to this record's change only the README, the design plan and run records,
+none of which is an input of a layout stage or of a check. It started at 07:50:54 UTC on 2026-12-25.
+From 10:02 to 10:59 a second 8-thread layout run of the top shared the machine: the same flow with
+the gates of the tree stage's last step taken in the order of their names (below), on this run's bank,
+in a folder of its own. It was stopped in its detailed route so as not to slow this run, and is not
+recorded further. Before 09:12 the release-bar runs on r25's layouts (``runs/r25-release-runs.rst``)
+shared it too. The stage times here are therefore not a measure of the flow alone.
+
+Bank
+----
+
+``bank layout and views`` took 1,178 s and ``bank sign-off`` 361 s: ``SIGNOFF PASS tlb_bank: 29
+passed`` with ``lock`` and ``record``. Sorted, without run times and the first line, its output equals
+run r23's (``runs/r23-signoff-tlb_bank.txt``) line for line: setup +4.44 ps at SS, hold +6.04 ps at FF,
+24.671 mW. The bank's final netlist and DEF, its 30 reports and its three timing views are byte for byte
+those of r23's build; its SPEF differs in the ``*DATE`` line alone, and its GDS in the dates of the
+library and structure records alone (compared record by record).
+
+Top: where the layout leaves r23's
+----------------------------------
+
+The top's synthesis, floorplan, grid, placement and the tree builder's output are r23's (netlists,
+stage stamps and reports equal). The tree stage's last step then pads early clock-gate branches one
+BUFx4 at a time, each gate judged on arrivals that the pads before it have changed. The gates are
+taken in the order of ``lsort -unique`` on their OpenDB handles (``flow/scripts/cts_sibuyan_tlb.tcl``,
+procedure ``gate_branches``), which is the order of their addresses in memory, and that differs from
+run to run. In this run the same 35 gates were padded as in r23, in another order and with other
+instance names, and the tree stage's figures are the same (setup +17.6 ps at SS, hold +4.5 ps at FF,
+719 hold buffers), but the pads' legalized positions differ (legalized HPWL 480,919.0 um against
+480,917.9 um) and a few hold slacks at the tree stage differ by up to 0.17 ps. From there on the two
+layouts part: before the repair at global route this run had -200.2 ps of setup at SS where r23 had
+-57.2 ps.
+
+So the top's layout does not repeat from RTL, and r25's layout, which was built on r23's, is not what a
+rebuild gives. No other place in the flow's scripts was found to order design changes by handles: a
+read of every script for handle sorts, dictionaries keyed by handles, arrays, random numbers and
+clocks found one other sort by handle (the core response cones in
+``flow/scripts/global_place_sibuyan_tlb.tcl``), whose order does not change the result.
+
+Top layout stages
+-----------------
+
+Each stage's time from its own time file, and the flow's own figures at its end (slow corner setup,
+fast corner hold, on the stage's parasitics), beside r23's:
+
+======================  ========  ==================  ==================  ============================
+stage                   time (s)  setup (SS), r26     hold (FF), r26      r26 against r23
+                                  (r23)               (r23)
+======================  ========  ==================  ==================  ============================
+synthesis               27
+placement (global,      439
+detailed)
+tree stage              117       +17.6 (+17.6)       +4.5 (+4.5)         same figures, pads reordered
+global route            917       +11.4 (+28.4)       +6.6 (+8.3)         163 hold buffers (219); 12
+                                                                          slew pins (10)
+detailed route          1,908
+route repair            2,479     -0.2 (+11.8)        +5.0 (+5.1)         779 buffers in 471 nets
+                                                                          (802, 472), 73 hold buffers
+                                                                          (34); 9 slew pins (9); 2
+                                                                          router markers (0)
+route ECO               3,400     +2.1 (+7.4)         +2.1 (+3.1)         549 cells (553); figures
+                                                                          before its edits; 0 markers
+======================  ========  ==================  ==================  ============================
+
+Where the run stands
+--------------------
+
+At 11:00 UTC the top's first wire-ECO pass was running (144 runs of 54 nets moved up); the second pass,
+the clock ECO, the hold ECO, the final stage, the top's sign-off and the project checks were still to
+come. Nothing in this record says whether the run passes.

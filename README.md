@@ -131,6 +131,12 @@ Known weaknesses, each recorded in `runs/r11-top-closure.rst`, `runs/r12-top-clo
   r23 lay 17 ps before the flat arrivals; r25's flat skew meets the limit by 4.9 ps.
 - The hold ECO repairs hold on the flow's timing of the top with the banks' views, as the route repair
   does; the flat timing after it passes at FF by 4.7 ps.
+- The top's layout does not repeat from RTL. The tree stage's last step pads early clock-gate branches
+  one at a time, in the order of `lsort -unique` on the gates' OpenDB handles
+  (`flow/scripts/cts_sibuyan_tlb.tcl`, procedure `gate_branches`), that is, by their addresses in
+  memory. Run r26 padded the same 35 gates as r23 in another order, and the two layouts part from
+  there (`runs/r26-empty-build.rst`). The bank repeats byte for byte. Ordering the gates by name
+  changes the top's layout, so it waits for a run that rebuilds the top.
 
 Known weaknesses of the release 1.1 work, recorded in `runs/r17-hold-census.rst` to
 `runs/r20-release-candidate.rst`:

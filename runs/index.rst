@@ -44,7 +44,8 @@ global-route stage, of a first top that was stopped in its route repair and of t
 also gives its route repair's figures. Run r23 built the same design and flow from an empty build
 folder to the top's final stage (``runs/r23-empty-build-top.rst``); each row is its sign-off run's. Run
 r24 added the clock ECO on r23's routed top (``runs/r24-clock-eco-top.rst``), and r25 the hold ECO
-after it (``runs/r25-hold-eco-top.rst``); each row is its sign-off run's.
+after it (``runs/r25-hold-eco-top.rst``); each row is its sign-off run's. Run r26 is ``make signoff``
+of the current design from an empty build folder (``runs/r26-empty-build.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -499,3 +500,13 @@ after it (``runs/r25-hold-eco-top.rst``); each row is its sign-off run's.
      - 0 (router)
      - 34,671
      - 359.80 x 332.64
+   * - r26
+     - tlb_bank
+     - ``make signoff`` from an empty build folder at ``ecc0c14``; SIGNOFF PASS, 29 passed with ``lock``; netlist, DEF, reports and views byte for byte r23's (``runs/r26-empty-build.rst``)
+     - +4.44 (sign-off)
+     - 0
+     - +6.04
+     - 0
+     - 0
+     - 25,282
+     - 173.34 x 115.56

@@ -65,11 +65,16 @@ route repair            2,479     -0.2 (+11.8)        +5.0 (+5.1)         779 bu
                                                                           router markers (0)
 route ECO               3,400     +2.1 (+7.4)         +2.1 (+3.1)         549 cells (553); figures
                                                                           before its edits; 0 markers
+wire ECO, first pass    3,667     +28.0 (+16.9)       +3.7 (+3.7)         57 nets selected, 54 moved
+                                                                          up (54, 49); 9 slew pins (7);
+                                                                          2 router markers (0)
 ======================  ========  ==================  ==================  ============================
 
 Where the run stands
 --------------------
 
-At 11:00 UTC the top's first wire-ECO pass was running (144 runs of 54 nets moved up); the second pass,
-the clock ECO, the hold ECO, the final stage, the top's sign-off and the project checks were still to
-come. Nothing in this record says whether the run passes.
+At 12:10 UTC the top's second wire-ECO pass was running; the clock ECO, the hold ECO, the final stage,
+the top's sign-off and the project checks were still to come. The first pass took 61 minutes where r23's
+took 25, its detailed route ending with 2 router markers on one net at ``u_bank0``'s edge on M6 (Metal
+Spacing and end-of-line spacing), which the later stages' routes have to clear; the route repair's two
+markers, at ``u_bank1`` on M2 and M4, were gone after the route ECO. Nothing in this record says whether the run passes.

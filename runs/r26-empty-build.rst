@@ -68,13 +68,28 @@ route ECO               3,400     +2.1 (+7.4)         +2.1 (+3.1)         549 ce
 wire ECO, first pass    3,667     +28.0 (+16.9)       +3.7 (+3.7)         57 nets selected, 54 moved
                                                                           up (54, 49); 9 slew pins (7);
                                                                           2 router markers (0)
+wire ECO, second pass   2,029     +7.4 (+16.4)        +3.5 (+3.2)         24 nets selected, 11 moved
+                                                                          up (23, 10); 8 slew pins (7);
+                                                                          1 router marker (0)
+clock ECO               1,999     -50.2 (+23.1)       +0.3 (-7.1)         4 trunk pads (3), 1 SRAM pad
+                                                                          (1), 5 hold cells (21); 2
+                                                                          slew pins (0); 1 router
+                                                                          marker (0)
 ======================  ========  ==================  ==================  ============================
+
+In the clock ECO's row the figures in brackets are run r24's, the same stage on r23's routed top
+(``runs/r24-clock-eco-top.rst``).
 
 Where the run stands
 --------------------
 
-At 12:10 UTC the top's second wire-ECO pass was running; the clock ECO, the hold ECO, the final stage,
-the top's sign-off and the project checks were still to come. The first pass took 61 minutes where r23's
-took 25, its detailed route ending with 2 router markers on one net at ``u_bank0``'s edge on M6 (Metal
-Spacing and end-of-line spacing), which the later stages' routes have to clear; the route repair's two
-markers, at ``u_bank1`` on M2 and M4, were gone after the route ECO. Nothing in this record says whether the run passes.
+The clock ECO found the banks' registers 94.1 ps early against the top's flip-flops and put four trunk
+pads of 98.6 ps ahead of the bank pins (r24 put three on r23's top). On the flow's figures the banks'
+registers moved from 410.4 to 478.9 ps to 493.8 to 562.2 ps at SS, against the top's 513.8 to
+592.9 ps, and setup at SS fell from +7.4 to -50.2 ps (TNS -313.7 ps). Which paths lost it was not
+traced. Its report leaves two nets over the slew limit (``wire9671/A`` 375.1 ps, ``wire10673/A``
+328.3 ps against 320 ps) and one router marker (Metal Spacing on M4 at ``u_bank1``'s edge).
+
+At 13:05 UTC the hold ECO was running; the final stage, the top's sign-off and the project checks were
+still to come. The hold ECO repairs hold only, so the top is not expected to meet setup, and this run is
+not expected to give SIGNOFF PASS at the top. Its result is not recorded here.

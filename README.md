@@ -23,8 +23,12 @@ keeps sweep reads, issue-slot invalidations and sync acknowledges waiting (commi
 `test=throughput` has a last phase that fails on the RTL before the fix.
 
 The current design is not signed off. It will be once one `make signoff` from an empty build folder
-gives SIGNOFF PASS at both levels and every project check passes; no such run of the current design has
-yet been recorded. Its best layout so far is run r25's (`runs/r25-hold-eco-top.rst`): run r23's
+gives SIGNOFF PASS at both levels and every project check passes. Run r26 is the first such run
+(`runs/r26-empty-build.rst`): its bank gives SIGNOFF PASS with r23's figures, but its top's layout
+left r23's at the tree stage (below, Known weaknesses), and on it the clock ECO left -50.2 ps of
+setup at SS, which the hold ECO after it does not set out to repair; so the ECO stages that
+closed r23's top do not close every layout that a rebuild gives. The current design's best layout so
+far is run r25's (`runs/r25-hold-eco-top.rst`): run r23's
 layouts from an empty build folder (`runs/r23-empty-build-top.rst`), then, on r23's routed top, the two
 ECO stages that `make top` now ends with, run stage by stage in r23's build folder. The clock ECO
 (`flow/scripts/clock_eco.tcl`, run r24, `runs/r24-clock-eco-top.rst`) pads the trunk, the early SRAM

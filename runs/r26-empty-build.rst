@@ -86,8 +86,14 @@ Where the run stands
 The clock ECO found the banks' registers 94.1 ps early against the top's flip-flops and put four trunk
 pads of 98.6 ps ahead of the bank pins (r24 put three on r23's top). On the flow's figures the banks'
 registers moved from 410.4 to 478.9 ps to 493.8 to 562.2 ps at SS, against the top's 513.8 to
-592.9 ps, and setup at SS fell from +7.4 to -50.2 ps (TNS -313.7 ps). Which paths lost it was not
-traced. Its report leaves two nets over the slew limit (``wire9671/A`` 375.1 ps, ``wire10673/A``
+592.9 ps, and setup at SS fell from +7.4 to -50.2 ps (TNS -313.7 ps). A timing probe in OpenROAD on
+the clock ECO's database, with the hold ECO's extraction of it (``hold_eco_before.spef``) at SS alone,
+gives the same worst slack. The six worst paths all run from the banks to the top's
+``core_rsp_entry`` registers. The worst starts at ``u_bank0/bank_rsp_valid``, whose clock now arrives
+at 272.8 ps, against the capturing register's 470.7 ps. Its data crosses a 38-load buffer (147.8 ps) and
+an HB4xp67 hold cell (111.6 ps) that an earlier hold repair had put there. The clock ECO sizes the
+trunk pads by the clock arrivals alone and does not weigh the setup of the bank-to-top paths, which
+lose what the pads add. Its report leaves two nets over the slew limit (``wire9671/A`` 375.1 ps, ``wire10673/A``
 328.3 ps against 320 ps) and one router marker (Metal Spacing on M4 at ``u_bank1``'s edge).
 
 At 13:05 UTC the hold ECO was running; the final stage, the top's sign-off and the project checks were

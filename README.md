@@ -132,7 +132,9 @@ Known weaknesses, each recorded in `runs/r11-top-closure.rst`, `runs/r12-top-clo
   finished ones, so they stay until those stages are rebuilt for another reason.
 - The clock ECO counts its trunk and SRAM pads by their cell delays on a timer that has lost the cut
   nets' parasitics, and takes the banks' registers from the bank view's clock tree paths, which in
-  r23 lay 17 ps before the flat arrivals; r25's flat skew meets the limit by 4.9 ps.
+  r23 lay 17 ps before the flat arrivals; r25's flat skew meets the limit by 4.9 ps. It weighs no
+  setup: on r26's layout its four trunk pads (98.6 ps) took the bank-to-top paths into
+  `core_rsp_entry` to -50.2 ps at SS (`runs/r26-empty-build.rst`).
 - The hold ECO repairs hold on the flow's timing of the top with the banks' views, as the route repair
   does; the flat timing after it passes at FF by 4.7 ps.
 - The top's layout does not repeat from RTL. The tree stage's last step pads early clock-gate branches

@@ -418,7 +418,10 @@ proc gate_branches {} {
             }
         }
     }
-    foreach inst [lsort -unique $gates] {
+    # The gates are taken in the order of their names, so that the padding, which judges each gate
+    # on the arrivals that the pads before it give, repeats from run to run.
+    foreach name [lsort -unique [lmap gate $gates {$gate getName}]] {
+        set inst [$::block findInst $name]
         set pins {}
         foreach net [clock_nets [[$inst getFirstOutput] getNet] 1] {
             foreach iterm [sinks_of $net] {

@@ -307,9 +307,9 @@ $(2)/route_repair.odb: $(2)/route_repair.stamp
 # Then the last misses, on the repaired database, with only the nets that the edits touch routed
 # again. The route repair's last router markers name nets to route again too.
 $(2)/route_eco.stamp: $(2)/route_repair.odb FORCE | $(2)/logs
-	$$(call stamp,$$< $(2)/reports/route_repair_drc.rpt $$($(3)_LATE_DEPS) flow/sdc/$(1).sdc $(SCRIPTS)/load.tcl $(SCRIPTS)/route_eco.tcl $(SCRIPTS)/eco_figures.tcl $(SCRIPTS)/clock_leaves.tcl $(SCRIPTS)/violations.tcl $(SCRIPTS)/routing_layers.tcl,$$($(3)_COMMON) $$($(3)_LATE_VIEWS) $$(FLOW_SETTINGS) $$($(3)_LATE_SETTINGS) $$(LAYOUT_THREADS))
+	$$(call stamp,$$< $(2)/reports/route_repair_drc.rpt $$($(3)_LATE_DEPS) flow/sdc/$(1).sdc $(SCRIPTS)/load.tcl $(SCRIPTS)/route_eco.tcl $(SCRIPTS)/eco_figures.tcl $(SCRIPTS)/clock_leaves.tcl $(SCRIPTS)/route_midpoint.tcl $(SCRIPTS)/violations.tcl $(SCRIPTS)/routing_layers.tcl,$$($(3)_COMMON) $$($(3)_LATE_VIEWS) $$(FLOW_SETTINGS) $$($(3)_LATE_SETTINGS) $$(ROUTE_ECO_SETTINGS) $$(LAYOUT_THREADS))
 $(2)/route_eco.odb: $(2)/route_eco.stamp
-	$$(call run,$$($(3)_ENV) $$($(3)_LATE_VIEWS) $$($(3)_LATE_SETTINGS),route_eco,$$(OPENROAD_RUN) $(SCRIPTS)/route_eco.tcl)
+	$$(call run,$$($(3)_ENV) $$($(3)_LATE_VIEWS) $$($(3)_LATE_SETTINGS) $$(ROUTE_ECO_SETTINGS),route_eco,$$(OPENROAD_RUN) $(SCRIPTS)/route_eco.tcl)
 
 # And the nets that the route ECO leaves near the slew limit get their long runs moved to M6 and M7
 # in their own global routes; every net is then routed again in its global route.
@@ -355,6 +355,11 @@ endef
 # from: route_eco, wire_eco, wire_eco_2/wire_eco, clock_eco or hold_eco.
 BANK_FINAL_SOURCE ?= eco
 TOP_FINAL_SOURCE ?= hold_eco
+# The route ECO splits each clk net above the leaves whose slew at SS exceeds ROUTE_ECO_TREE_SLEW
+# with a buffer of the tree's own kind (flow/scripts/route_eco.tcl).
+ROUTE_ECO_TREE_SLEW ?= 250
+ROUTE_ECO_TREE_CELL ?= BUFx12f_ASAP7_75t_SL
+ROUTE_ECO_SETTINGS = ROUTE_ECO_TREE_SLEW=$(ROUTE_ECO_TREE_SLEW) ROUTE_ECO_TREE_CELL=$(ROUTE_ECO_TREE_CELL)
 WIRE_ECO_SLEW ?= 250
 WIRE_ECO_PROMOTE_UM ?= 10
 WIRE_ECO_WIDEN ?= 2
@@ -376,28 +381,45 @@ $(TOP_WIRE_ECO_2)/wire_eco.odb: $(TOP_WIRE_ECO_2)/wire_eco.stamp
 
 # The clock ECO works on the second pass's database: it balances the banks' trunk, the top's SRAM
 # clocks and the pclk leaf copies on the routed clock arrivals, and puts hold cells on the input
-# paths (flow/scripts/clock_eco.tcl). CLOCK_ECO_SKEW is the plan's skew limit.
+# paths (flow/scripts/clock_eco.tcl). CLOCK_ECO_SKEW is the plan's skew limit and
+# CLOCK_ECO_INSERTION its budget from the clk pin to each bank's clock pin, which the trunk pads
+# keep CLOCK_ECO_INSERTION_MARGIN under.
+# The clock ECO and the hold ECO read the bank's final views, as sign-off does: the bank is routed
+# by the time the top reaches them, and the tree views' clock-to-output and clock tree paths differ
+# from the routed bank's by tens of ps.
 CLOCK_ECO_SOURCE ?= wire_eco_2/wire_eco
 CLOCK_ECO_SKEW ?= 100
 CLOCK_ECO_MARGIN ?= 5
+CLOCK_ECO_INSERTION ?= 250
+CLOCK_ECO_INSERTION_MARGIN ?= 5
 CLOCK_ECO_HOLD_MARGIN ?= 25
 CLOCK_ECO_HOLD_CELL ?= HB1xp67_ASAP7_75t_R
 CLOCK_ECO_SETTINGS = CLOCK_ECO_SOURCE=$(CLOCK_ECO_SOURCE) CLOCK_ECO_SKEW=$(CLOCK_ECO_SKEW) \
-  CLOCK_ECO_MARGIN=$(CLOCK_ECO_MARGIN) CLOCK_ECO_HOLD_MARGIN=$(CLOCK_ECO_HOLD_MARGIN) \
+  CLOCK_ECO_MARGIN=$(CLOCK_ECO_MARGIN) CLOCK_ECO_INSERTION=$(CLOCK_ECO_INSERTION) \
+  CLOCK_ECO_INSERTION_MARGIN=$(CLOCK_ECO_INSERTION_MARGIN) CLOCK_ECO_HOLD_MARGIN=$(CLOCK_ECO_HOLD_MARGIN) \
   CLOCK_ECO_HOLD_CELL=$(CLOCK_ECO_HOLD_CELL)
-$(TOP_DIR)/clock_eco.stamp: $(TOP_DIR)/$(CLOCK_ECO_SOURCE).odb FORCE | $(TOP_DIR)/logs
-	$(call stamp,$< $(TOP_LATE_DEPS) flow/sdc/$(TOP).sdc $(SCRIPTS)/load.tcl $(SCRIPTS)/clock_eco.tcl $(SCRIPTS)/eco_figures.tcl $(SCRIPTS)/clock_leaves.tcl $(SCRIPTS)/violations.tcl,$(TOP_COMMON) $(TOP_LATE_VIEWS) $(FLOW_SETTINGS) $(TOP_LATE_SETTINGS) $(CLOCK_ECO_SETTINGS) $(LAYOUT_THREADS))
+$(TOP_DIR)/clock_eco.stamp: $(TOP_DIR)/$(CLOCK_ECO_SOURCE).odb $(TOP_REPORT_DEPS) FORCE | $(TOP_DIR)/logs
+	$(call stamp,$< $(TOP_REPORT_DEPS) flow/sdc/$(TOP).sdc $(SCRIPTS)/load.tcl $(SCRIPTS)/clock_eco.tcl $(SCRIPTS)/eco_figures.tcl $(SCRIPTS)/clock_leaves.tcl $(SCRIPTS)/violations.tcl,$(TOP_COMMON) $(TOP_REPORT_VIEWS) $(FLOW_SETTINGS) $(TOP_LATE_SETTINGS) $(CLOCK_ECO_SETTINGS) $(LAYOUT_THREADS))
 $(TOP_DIR)/clock_eco.odb: $(TOP_DIR)/clock_eco.stamp
-	$(call run,$(TOP_ENV) $(TOP_LATE_VIEWS) $(TOP_LATE_SETTINGS) $(CLOCK_ECO_SETTINGS),clock_eco,$(OPENROAD_RUN) $(SCRIPTS)/clock_eco.tcl)
+	$(call run,$(TOP_ENV) $(TOP_REPORT_VIEWS) $(TOP_LATE_SETTINGS) $(CLOCK_ECO_SETTINGS),clock_eco,$(OPENROAD_RUN) $(SCRIPTS)/clock_eco.tcl)
 
-# The hold ECO repairs hold on the clock ECO's routed and extracted database (flow/scripts/hold_eco.tcl).
+# The hold ECO repairs clock and signal slew, hold, and setup on the clock ECO's routed and
+# extracted database (flow/scripts/hold_eco.tcl). Its slew bounds are at SS and lie below sign-off's
+# limits with a margin: sign-off holds clock pins to 60 ps at TT (about 75 ps at SS) and every pin to
+# 320 ps, and it reads a long net's slew a little higher than the flow's extraction does.
 HOLD_ECO_SOURCE ?= clock_eco
 HOLD_ECO_MARGIN ?= 8
-HOLD_ECO_SETTINGS = HOLD_ECO_SOURCE=$(HOLD_ECO_SOURCE) HOLD_ECO_MARGIN=$(HOLD_ECO_MARGIN)
-$(TOP_DIR)/hold_eco.stamp: $(TOP_DIR)/$(HOLD_ECO_SOURCE).odb FORCE | $(TOP_DIR)/logs
-	$(call stamp,$< $(TOP_LATE_DEPS) flow/sdc/$(TOP).sdc $(SCRIPTS)/load.tcl $(SCRIPTS)/hold_eco.tcl $(SCRIPTS)/hold_repair.tcl $(SCRIPTS)/eco_figures.tcl $(SCRIPTS)/violations.tcl,$(TOP_COMMON) $(TOP_LATE_VIEWS) $(FLOW_SETTINGS) $(TOP_LATE_SETTINGS) $(HOLD_ECO_SETTINGS) $(LAYOUT_THREADS))
+HOLD_ECO_CLOCK_SLEW ?= 70
+HOLD_ECO_SLEW ?= 290
+HOLD_ECO_SLEW_CELL ?= BUFx6f_ASAP7_75t_L
+HOLD_ECO_SETUP_TARGET ?= 10
+HOLD_ECO_SETTINGS = HOLD_ECO_SOURCE=$(HOLD_ECO_SOURCE) HOLD_ECO_MARGIN=$(HOLD_ECO_MARGIN) \
+  HOLD_ECO_CLOCK_SLEW=$(HOLD_ECO_CLOCK_SLEW) HOLD_ECO_SLEW=$(HOLD_ECO_SLEW) HOLD_ECO_SLEW_CELL=$(HOLD_ECO_SLEW_CELL) \
+  HOLD_ECO_SETUP_TARGET=$(HOLD_ECO_SETUP_TARGET)
+$(TOP_DIR)/hold_eco.stamp: $(TOP_DIR)/$(HOLD_ECO_SOURCE).odb $(TOP_REPORT_DEPS) FORCE | $(TOP_DIR)/logs
+	$(call stamp,$< $(TOP_REPORT_DEPS) flow/sdc/$(TOP).sdc $(SCRIPTS)/load.tcl $(SCRIPTS)/hold_eco.tcl $(SCRIPTS)/hold_repair.tcl $(SCRIPTS)/clock_leaves.tcl $(SCRIPTS)/setup_recovery.tcl $(SCRIPTS)/route_midpoint.tcl $(SCRIPTS)/eco_figures.tcl $(SCRIPTS)/violations.tcl,$(TOP_COMMON) $(TOP_REPORT_VIEWS) $(FLOW_SETTINGS) $(TOP_LATE_SETTINGS) $(HOLD_ECO_SETTINGS) $(LAYOUT_THREADS))
 $(TOP_DIR)/hold_eco.odb: $(TOP_DIR)/hold_eco.stamp
-	$(call run,$(TOP_ENV) $(TOP_LATE_VIEWS) $(TOP_LATE_SETTINGS) $(HOLD_ECO_SETTINGS),hold_eco,$(OPENROAD_RUN) $(SCRIPTS)/hold_eco.tcl)
+	$(call run,$(TOP_ENV) $(TOP_REPORT_VIEWS) $(TOP_LATE_SETTINGS) $(HOLD_ECO_SETTINGS),hold_eco,$(OPENROAD_RUN) $(SCRIPTS)/hold_eco.tcl)
 
 BANK_MACRO_LEFS = $(SRAM_LEFS)
 TOP_MACRO_LEFS = $(SRAM_LEFS) $(BANK_DIR)/abstract/$(BANK).lef

@@ -13,7 +13,8 @@
 # On the routed and extracted database this stage, with the measured arrivals:
 # - delays the four banks together by buffers at the input of the trunk's root driver, by what the
 #   banks' registers, at the arrival of their pins plus the bank view's clock tree paths, lie earlier
-#   than the latest top flip-flop less the skew limit plus the margin;
+#   than the latest top flip-flop less the skew limit plus the margin, as far as the plan's budget
+#   from the clock pin to the bank pins allows;
 # - delays each top SRAM clock pin that arrives earlier than that by buffers at its pin;
 # - merges the leaf buffers on a net that feeds pclk leaf copies where they stand within 10 um of
 #   each other, and gives each group that lies more than 60 um from the net's driver a buffer of its
@@ -139,19 +140,58 @@ proc pad_before {iterm name} {
         -location [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]]
     return [cell_delay [[[$iterm getNet] getFirstOutput] getInst]]
 }
-set trunk_need [expr {$floor - $bank_early}]
+# The pads may not take the bank pins past the plan's insertion budget from the clock pin
+# (CLOCK_ECO_INSERTION, less CLOCK_ECO_INSERTION_MARGIN). Insertion counts from the clock pin, so the
+# delay of the driver that the constraints put on the port is taken off, as the clock-insertion check
+# does: the timer starts the clock at the port itself and puts that delay on the port's net, whose
+# first load, the trunk's root driver, stands beside the pin, so its input's arrival is taken off.
+# A pad that would pass the bound is made smaller, or taken out if the smallest passes it too.
+set port_driver [arrival [get_pins clk_trunk_root/A]]
+proc bank_pin_insertion {} {
+    return [expr {[lindex [span $::bank_clock_pins] 1] - $::port_driver}]
+}
+set insertion_before [bank_pin_insertion]
+set insertion_room [expr {$::env(CLOCK_ECO_INSERTION) - $::env(CLOCK_ECO_INSERTION_MARGIN) - $insertion_before}]
+puts [format "clock eco: bank pins at %.1f ps from the clock pin, %.1f ps of room under the budget" \
+    $insertion_before $insertion_room]
+
+set trunk_need [expr {min($floor - $bank_early, $insertion_room)}]
 set trunk_pads 0
 set trunk_added 0.0
 set root_input [[$block findInst clk_trunk_root] findITerm A]
-while {$trunk_pads < 8} {
-    if {$trunk_added >= $trunk_need - 5.0} {
+set pad_masters {BUFx4_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx2_ASAP7_75t_SL}
+while {$trunk_pads < 8 && $trunk_added < $trunk_need - 5.0} {
+    set name clk_trunk_pad_$trunk_pads
+    set delay [pad_before $root_input $name]
+    set pad [$block findInst $name]
+    foreach smaller [lrange $pad_masters 1 end] {
+        if {$trunk_added + $delay <= $insertion_room} {
+            break
+        }
+        $pad swapMaster [[ord::get_db] findMaster $smaller]
+        set delay [cell_delay $pad]
+    }
+    if {$trunk_added + $delay > $insertion_room} {
+        set input [[$pad findITerm A] getNet]
+        set output [[$pad findITerm Y] getNet]
+        $root_input disconnect
+        $root_input connect $input
+        [$pad findITerm A] disconnect
+        [$pad findITerm Y] disconnect
+        odb::dbInst_destroy $pad
+        odb::dbNet_destroy $output
         break
     }
-    set trunk_added [expr {$trunk_added + [pad_before $root_input clk_trunk_pad_$trunk_pads]}]
+    set trunk_added [expr {$trunk_added + $delay}]
     incr trunk_pads
 }
-puts [format "clock eco: %.1f ps needed at the banks, %d trunk pads of %.1f ps in all" $trunk_need $trunk_pads \
-    $trunk_added]
+set insertion_after [bank_pin_insertion]
+puts [format "clock eco: %.1f ps needed at the banks, %d trunk pads of %.1f ps in all, bank pins at %.1f ps" \
+    [expr {$floor - $bank_early}] $trunk_pads $trunk_added $insertion_after]
+if {$trunk_added < $floor - $bank_early - 5.0} {
+    puts [format "clock eco: the insertion budget leaves the banks' registers %.1f ps short of the floor" \
+        [expr {$floor - $bank_early - $trunk_added}]]
+}
 
 # SRAM CLOCK PADS
 set sram_pads 0
@@ -322,7 +362,8 @@ foreach name {top_flop_early_ps top_flop_late_ps bank_register_early_ps bank_reg
     old $clock_before new $clock_after {
     lappend extras $name [format "%.1f %.1f" $old $new]
 }
-lappend extras trunk_pads $trunk_pads sram_pads $sram_pads pclk_copies_merged $merged \
+lappend extras bank_pin_insertion_ps [format "%.1f %.1f" $insertion_before [bank_pin_insertion]] \
+    trunk_pads $trunk_pads trunk_pad_ps [format %.1f $trunk_added] sram_pads $sram_pads pclk_copies_merged $merged \
     pclk_branch_buffers $branch_buffers hold_cells $hold_cells cells_added $added nets_rerouted $rerouted
 write_figures $reports/clock_eco.rpt $figures_before $figures_after $extras
 report_check_types -max_slew -violators > $reports/clock_eco_slew.rpt

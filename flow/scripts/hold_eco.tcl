@@ -1,10 +1,19 @@
 # HOLD ECO
 # The clock ECO changes clock arrivals, and its own timing after its edits lacks the parasitics of
-# the nets that it cut. On its routed database in run r24 the pclk registers behind the merged
-# northern leaf launched before u_apb_regs' held registers were clocked, and hold missed by up to
-# 7.1 ps at FF. This stage extracts the clock ECO's routes, repairs hold at every endpoint below
-# HOLD_ECO_MARGIN at FF with the flow's hold repair (delay cells where HOLD_CELL_SETUP_MARGIN of
-# setup slack stays, then buffers), and routes every signal net again in its global route.
+# the nets that it cut. This stage, the last before the final one, times the clock ECO's extracted
+# routes against the bank's final views, which sign-off reads, and:
+# - moves each clock leaf driver whose register clock pins have more than HOLD_ECO_CLOCK_SLEW of
+#   slew at SS to the centre of its sinks and sizes it up one step;
+# - gives each signal pin with more than HOLD_ECO_SLEW of slew at SS a buffer of its own where the
+#   net's global route runs midway between its driver and the pin, outside the macros, since such a
+#   pin sits at the end of a long wire whose own resistance makes the slew;
+# - repairs hold at every endpoint below HOLD_ECO_MARGIN at FF with the flow's hold repair (delay
+#   cells where HOLD_CELL_SETUP_MARGIN of setup slack stays, then buffers);
+# - swaps cells on setup paths below HOLD_ECO_SETUP_TARGET at SS for faster ones where hold stays at
+#   HOLD_ECO_MARGIN (flow/scripts/setup_recovery.tcl): the clock ECO delays the banks against the
+#   top's registers, and a delay cell that an earlier repair put on a bank-to-top path then costs
+#   setup alone;
+# and routes every signal net again in its global route.
 set input_db $::env(LEVEL_DIR)/$::env(HOLD_ECO_SOURCE).odb
 source flow/scripts/load.tcl
 set ::clock_tree_built 1
@@ -14,6 +23,13 @@ set reports $level_dir/reports
 source flow/scripts/violations.tcl
 source flow/scripts/eco_figures.tcl
 source flow/scripts/hold_repair.tcl
+source flow/scripts/clock_leaves.tcl
+source flow/scripts/setup_recovery.tcl
+source flow/scripts/route_midpoint.tcl
+
+proc um {value} {
+    return [expr {round($value * $::dbu)}]
+}
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
@@ -28,9 +44,121 @@ set masters [dict create]
 foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
+set moved [dict create]
+
+# CLOCK PIN SLEW
+set clock_slew $::env(HOLD_ECO_CLOCK_SLEW)
+set leaf_sizes {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set leaves_repaired 0
+foreach port {clk pclk} {
+    foreach net [clock_nets [[$block findBTerm $port] getNet] 1] {
+        set driver [$net getFirstOutput]
+        set sinks [sinks_of $net]
+        if {$driver eq "NULL" || ![llength $sinks]} {
+            continue
+        }
+        set buffer [$driver getInst]
+        set index [lsearch -exact $leaf_sizes [[$buffer getMaster] getName]]
+        if {$index < 0} {
+            continue
+        }
+        set worst 0.0
+        foreach iterm $sinks {
+            set worst [expr {max($worst, [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max_rise])}]
+        }
+        if {$worst <= $clock_slew} {
+            continue
+        }
+        set xs [lmap iterm $sinks {lindex [$iterm getAvgXY] 1}]
+        set ys [lmap iterm $sinks {lindex [$iterm getAvgXY] 2}]
+        set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+        set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+        lassign [$driver getAvgXY] found dx dy
+        if {abs($dx - $x) + abs($dy - $y) > [um 10.0]} {
+            place_near $buffer $x $y
+        }
+        if {$index < [llength $leaf_sizes] - 1} {
+            $buffer swapMaster [[ord::get_db] findMaster [lindex $leaf_sizes [expr {$index + 1}]]]
+        }
+        dict set moved [$buffer getName] 1
+        incr leaves_repaired
+        puts [format "hold eco: clock leaf %s, %.1f ps of clock slew at SS, %d sinks, now %s at %.1f, %.1f" \
+            [$buffer getName] $worst [llength $sinks] [[$buffer getMaster] getName] \
+            [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    }
+}
+puts "hold eco: $leaves_repaired clock leaves over $clock_slew ps"
+
+# SIGNAL PIN SLEW
+# The timer lists every pin over a limit lowered to HOLD_ECO_SLEW; a listed line that does not parse
+# stops the stage. Ports are left out. A clock net's pin is taken too: the route ECO splits the long
+# clock nets, and one left over the limit here would fail sign-off whatever its buffer costs the
+# balance.
+set slew_limit $::env(HOLD_ECO_SLEW)
+set_max_transition $slew_limit [current_design]
+set report $reports/hold_eco_slew_candidates.rpt
+report_check_types -max_slew -violators > $report
+set_max_transition 320 [current_design]
+set file [open $report]
+set text [read $file]
+close $file
+set listed [regexp -all {VIOLATED} $text]
+set parsed 0
+set slew_pins [dict create]
+foreach line [split $text \n] {
+    if {![string match *VIOLATED* $line]} {
+        continue
+    }
+    if {![regexp {^\s*(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+\(VIOLATED\)} $line \
+            all pin_name limit slew slack]} {
+        error "hold eco: cannot read the slew line '$line'"
+    }
+    incr parsed
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq {}} {
+        puts "hold eco: slew pin $pin_name is a port, left alone"
+        continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal]} {
+        continue
+    }
+    dict lappend slew_pins [$net getName] [list $pin $slew]
+}
+if {$parsed != $listed} {
+    error "hold eco: $listed pins listed over $slew_limit ps, $parsed read"
+}
+set slew_buffers 0
+dict for {net_name items} $slew_pins {
+    set net [$block findNet $net_name]
+    set pins [lmap item $items {lindex $item 0}]
+    lassign [route_midpoint $net [lmap pin $pins {sta::sta_to_db_pin $pin}]] bx by
+    lassign [driver_point $net] dx dy
+    set worst [tcl::mathfunc::max {*}[lmap item $items {lindex $item 1}]]
+    insert_buffer -buffer_cell $::env(HOLD_ECO_SLEW_CELL) -load_pins $pins -buffer_name slew_eco_$slew_buffers \
+        -net_name slew_eco_net_$slew_buffers -location [list [expr {double($bx) / $dbu}] [expr {double($by) / $dbu}]]
+    puts [format "hold eco: net %s, %d pins up to %.1f ps, buffer slew_eco_%d at %.1f, %.1f (driver %.1f, %.1f)" \
+        $net_name [llength $pins] $worst $slew_buffers [expr {double($bx) / $dbu}] [expr {double($by) / $dbu}] \
+        [expr {double($dx) / $dbu}] [expr {double($dy) / $dbu}]]
+    incr slew_buffers
+}
+puts "hold eco: $parsed pins over $slew_limit ps, $slew_buffers buffers"
+
+# HOLD
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_hold -hold_margin $::env(HOLD_ECO_MARGIN) -setup_margin 5 -max_utilization 85 -max_buffer_percent 2 \
     -verbose
+
+# SETUP
+# Shift paths are timed with the functional period here, which only adds paths to the search.
+lassign [recover_setup $::env(HOLD_ECO_SETUP_TARGET) $::env(HOLD_ECO_MARGIN) 200] setup_swaps setup_tried setup_left
+puts "hold eco: $setup_swaps cells swapped on $setup_tried setup endpoints, $setup_left left under $::env(HOLD_ECO_SETUP_TARGET) ps"
+foreach inst [$block getInsts] {
+    if {[dict exists $masters [$inst getName]] && [dict get $masters [$inst getName]] ne [[$inst getMaster] getName]} {
+        dict set moved [$inst getName] 1
+    }
+}
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # LEGALIZE
@@ -38,7 +166,7 @@ set held {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
-        && [$inst getPlacementStatus] eq "PLACED"} {
+        && ![dict exists $moved $name] && [$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus FIRM
         lappend held $inst
     }
@@ -82,5 +210,6 @@ foreach corner $corners {
     read_spef -corner $corner $level_dir/hold_eco_after.spef
 }
 write_figures $reports/hold_eco.rpt $figures_before [timing_figures] \
-    [list hold_cells_added $added nets_rerouted $rerouted]
+    [list clock_leaves_repaired $leaves_repaired slew_buffers $slew_buffers setup_swaps $setup_swaps \
+        setup_endpoints_left $setup_left cells_added $added nets_rerouted $rerouted]
 report_check_types -max_slew -violators > $reports/hold_eco_slew.rpt

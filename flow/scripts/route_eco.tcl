@@ -22,6 +22,7 @@ set_max_transition 320 [current_design]
 source flow/scripts/violations.tcl
 source flow/scripts/clock_leaves.tcl
 source flow/scripts/eco_figures.tcl
+source flow/scripts/route_midpoint.tcl
 
 proc um {value} {
     return [expr {round($value * $::dbu)}]
@@ -147,6 +148,44 @@ foreach root [list $clock_root $pclk_root] {
     }
 }
 puts "route eco: [llength $leaf_moves] leaf drivers to move, [llength $dropped] dummy loads to drop"
+
+# LONG CLOCK NETS ABOVE THE LEAVES
+# A clk net that drives only clock buffers and gates, and reaches one of them with more than
+# ROUTE_ECO_TREE_SLEW of slew at SS, gets a buffer of its own (ROUTE_ECO_TREE_CELL) for those pins
+# where the net's global route runs midway between its driver and them, outside the macros
+# (flow/scripts/route_midpoint.tcl). The register tree's root wire runs from the central channel to
+# the north strip; routed round the top row of banks through the vertical channel on M4 and M5 it
+# is about 300 um of wire whose own resistance makes the slew, and neither a larger driver nor the
+# wire ECO, which leaves clock nets alone, mends that. The buffer halves each wire, so the top's
+# registers are clocked earlier; the clock ECO balances them with the banks after the wire ECO, and
+# it also mends the long pclk nets that feed leaf copies, which are left alone here.
+set tree_splits {}
+foreach root [list $clock_root] {
+    foreach net [clock_nets $root 1] {
+        if {[llength [sinks_of $net]]} {
+            continue
+        }
+        set slow {}
+        set worst 0.0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set slew [get_property [pin_of $iterm] slew_max_rise]
+            if {$slew > $::env(ROUTE_ECO_TREE_SLEW)} {
+                lappend slow $iterm
+                set worst [expr {max($worst, $slew)}]
+            }
+        }
+        if {[llength $slow]} {
+            lassign [route_midpoint $net $slow] x y
+            lappend tree_splits [list [lmap iterm $slow {pin_of $iterm}] $x $y]
+            puts [format "route eco: clock net %s, %d pins up to %.1f ps of slew, split at %.1f, %.1f" \
+                [$net getName] [llength $slow] $worst [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]]
+        }
+    }
+}
+puts "route eco: [llength $tree_splits] clock nets to split"
 
 # PORT REGISTERS
 # The registers on port paths are held to the mean of their clock arrivals. One more than 40 ps
@@ -284,6 +323,13 @@ foreach move $leaf_moves {
 foreach inst $dropped {
     odb::dbInst_destroy $inst
 }
+set index 0
+foreach split $tree_splits {
+    lassign $split pins x y
+    insert_buffer -buffer_cell $::env(ROUTE_ECO_TREE_CELL) -load_pins $pins -buffer_name clk_split_$index \
+        -net_name clk_split_net_$index -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    incr index
+}
 foreach move $register_moves {
     lassign $move iterm net
     $iterm disconnect
@@ -341,5 +387,6 @@ write_figures $reports/route_eco.rpt $figures_before {} \
     [list slew_violations_m2_estimate_before $slew_estimated \
         slew_violations_m2_estimate_after $slew_repaired cells_added $added nets_rerouted $rerouted \
         router_marker_nets $markers leaf_drivers_moved [llength $leaf_moves] \
-        dummy_loads_dropped [llength $dropped] port_registers_moved [llength $register_moves]]
+        dummy_loads_dropped [llength $dropped] port_registers_moved [llength $register_moves] \
+        clock_nets_split [llength $tree_splits]]
 report_design_area

@@ -15,7 +15,9 @@
 #   banks' registers, at the arrival of their pins plus the bank view's clock tree paths, lie earlier
 #   than the latest top flip-flop less the skew limit plus the margin, as far as the plan's budget
 #   from the clock pin to the bank pins allows;
-# - delays each top SRAM clock pin that arrives earlier than that by buffers at its pin;
+# - delays every top flip-flop and SRAM together by buffers at the register tree's root where they
+#   lie earlier than the banks' latest registers less the skew limit plus the margin;
+# - delays each top SRAM clock pin that arrives earlier than the first floor by buffers at its pin;
 # - merges the leaf buffers on a net that feeds pclk leaf copies where they stand within 10 um of
 #   each other, and gives each group that lies more than 60 um from the net's driver a buffer of its
 #   own at the point where the vertical channel meets the central channel;
@@ -163,7 +165,7 @@ set pad_masters {BUFx4_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx2_ASAP7_75t_SL}
 while {$trunk_pads < 8 && $trunk_added < $trunk_need - 5.0} {
     set name clk_trunk_pad_$trunk_pads
     set delay [pad_before $root_input $name]
-    set pad [$block findInst $name]
+    set pad [[[$root_input getNet] getFirstOutput] getInst]
     foreach smaller [lrange $pad_masters 1 end] {
         if {$trunk_added + $delay <= $insertion_room} {
             break
@@ -192,6 +194,31 @@ if {$trunk_added < $floor - $bank_early - 5.0} {
     puts [format "clock eco: the insertion budget leaves the banks' registers %.1f ps short of the floor" \
         [expr {$floor - $bank_early - $trunk_added}]]
 }
+
+# REGISTER ROOT PADS
+# The other way round: where the top's flip-flops lie earlier than the banks' latest registers less
+# the skew limit plus the margin, buffers at the input of the register tree's first driver, the load
+# of the clock pin's net beside the trunk's, delay every top flip-flop and SRAM together. The route
+# ECO's split of a long root wire can bring the top that far ahead.
+set root_need [expr {$bank_late + $trunk_added - $skew_limit + $margin - $top_early}]
+set root_pads 0
+set root_added 0.0
+set register_input {}
+foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
+    if {[$iterm isInputSignal] && ![string match clk_trunk_* [[$iterm getInst] getName]]} {
+        set register_input $iterm
+    }
+}
+if {$register_input eq {}} {
+    error "clock eco: the clock pin's net drives no register tree"
+}
+while {$root_pads < 8 && $root_added < $root_need - 5.0} {
+    set root_added [expr {$root_added + [pad_before $register_input clk_root_pad_$root_pads]}]
+    incr root_pads
+}
+puts [format "clock eco: %.1f ps needed at the top's flip-flops, %d register root pads of %.1f ps in all" \
+    $root_need $root_pads $root_added]
+set floor [expr {$top_late + $root_added - $skew_limit + $margin}]
 
 # SRAM CLOCK PADS
 set sram_pads 0
@@ -363,7 +390,8 @@ foreach name {top_flop_early_ps top_flop_late_ps bank_register_early_ps bank_reg
     lappend extras $name [format "%.1f %.1f" $old $new]
 }
 lappend extras bank_pin_insertion_ps [format "%.1f %.1f" $insertion_before [bank_pin_insertion]] \
-    trunk_pads $trunk_pads trunk_pad_ps [format %.1f $trunk_added] sram_pads $sram_pads pclk_copies_merged $merged \
+    trunk_pads $trunk_pads trunk_pad_ps [format %.1f $trunk_added] \
+    register_root_pads $root_pads register_root_pad_ps [format %.1f $root_added] sram_pads $sram_pads pclk_copies_merged $merged \
     pclk_branch_buffers $branch_buffers hold_cells $hold_cells cells_added $added nets_rerouted $rerouted
 write_figures $reports/clock_eco.rpt $figures_before $figures_after $extras
 report_check_types -max_slew -violators > $reports/clock_eco_slew.rpt

@@ -221,6 +221,11 @@ puts [format "clock eco: %.1f ps needed at the top's flip-flops, %d register roo
 set floor [expr {$top_late + $root_added - $skew_limit + $margin}]
 
 # SRAM CLOCK PADS
+# A pad drives the SRAM's clock pin, whose load makes a small buffer slow: a BUFx4 gives about 52 ps
+# there and a BUFx16f about 26. Each pad takes the size whose delay lies nearest to what is still
+# needed.
+set sram_pad_masters {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
+    BUFx16f_ASAP7_75t_SL}
 set sram_pads 0
 foreach pin $sram_pins {
     set name [get_full_name $pin]
@@ -229,7 +234,18 @@ foreach pin $sram_pins {
     set count 0
     set added 0.0
     while {$count < 4 && $added < $need - 5.0} {
-        set added [expr {$added + [pad_before $iterm clk_sram_pad_$sram_pads]}]
+        pad_before $iterm clk_sram_pad_$sram_pads
+        set pad [[[$iterm getNet] getFirstOutput] getInst]
+        set best {}
+        foreach master $sram_pad_masters {
+            $pad swapMaster [[ord::get_db] findMaster $master]
+            set error [expr {abs($need - $added - [cell_delay $pad])}]
+            if {$best eq {} || $error < [lindex $best 1]} {
+                set best [list $master $error]
+            }
+        }
+        $pad swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+        set added [expr {$added + [cell_delay $pad]}]
         incr sram_pads
         incr count
     }

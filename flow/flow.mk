@@ -352,9 +352,9 @@ endef
 # M3 run along the west edge had new neighbours; the second pass took it to 186 ps and left no pin
 # over the limit. Both passes also move up the nets of the paths into output ports with less than
 # WIRE_ECO_PORT_SLACK of setup slack. TOP_FINAL_SOURCE names the stage that the final database comes
-# from: route_eco, wire_eco, wire_eco_2/wire_eco, clock_eco or hold_eco.
+# from: route_eco, wire_eco, wire_eco_2/wire_eco, clock_eco, hold_eco or slew_eco.
 BANK_FINAL_SOURCE ?= eco
-TOP_FINAL_SOURCE ?= hold_eco
+TOP_FINAL_SOURCE ?= slew_eco
 # The route ECO splits each clk net above the leaves whose slew at SS exceeds ROUTE_ECO_TREE_SLEW
 # with a buffer of the tree's own kind (flow/scripts/route_eco.tcl).
 ROUTE_ECO_TREE_SLEW ?= 250
@@ -421,6 +421,16 @@ $(TOP_DIR)/hold_eco.stamp: $(TOP_DIR)/$(HOLD_ECO_SOURCE).odb $(TOP_REPORT_DEPS) 
 $(TOP_DIR)/hold_eco.odb: $(TOP_DIR)/hold_eco.stamp
 	$(call run,$(TOP_ENV) $(TOP_REPORT_VIEWS) $(TOP_LATE_SETTINGS) $(HOLD_ECO_SETTINGS),hold_eco,$(OPENROAD_RUN) $(SCRIPTS)/hold_eco.tcl)
 
+# The slew ECO gives the drivers of pins that the hold ECO's routes leave over SLEW_ECO_LIMIT at SS a
+# faster flavour of their cell, with no new placement or route, where hold stays at HOLD_ECO_MARGIN
+# (flow/scripts/slew_eco.tcl). The limit lies 15 ps under sign-off's 320 ps.
+SLEW_ECO_LIMIT ?= 305
+SLEW_ECO_SETTINGS = SLEW_ECO_LIMIT=$(SLEW_ECO_LIMIT) HOLD_ECO_MARGIN=$(HOLD_ECO_MARGIN)
+$(TOP_DIR)/slew_eco.stamp: $(TOP_DIR)/hold_eco.odb $(TOP_REPORT_DEPS) FORCE | $(TOP_DIR)/logs
+	$(call stamp,$< $(TOP_REPORT_DEPS) flow/sdc/$(TOP).sdc $(SCRIPTS)/load.tcl $(SCRIPTS)/slew_eco.tcl $(SCRIPTS)/setup_recovery.tcl $(SCRIPTS)/eco_figures.tcl $(SCRIPTS)/violations.tcl,$(TOP_COMMON) $(TOP_REPORT_VIEWS) $(FLOW_SETTINGS) $(TOP_LATE_SETTINGS) $(SLEW_ECO_SETTINGS) $(LAYOUT_THREADS))
+$(TOP_DIR)/slew_eco.odb: $(TOP_DIR)/slew_eco.stamp
+	$(call run,$(TOP_ENV) $(TOP_REPORT_VIEWS) $(TOP_LATE_SETTINGS) $(SLEW_ECO_SETTINGS),slew_eco,$(OPENROAD_RUN) $(SCRIPTS)/slew_eco.tcl)
+
 BANK_MACRO_LEFS = $(SRAM_LEFS)
 TOP_MACRO_LEFS = $(SRAM_LEFS) $(BANK_DIR)/abstract/$(BANK).lef
 $(eval $(call later_stages,$(BANK),$(BANK_DIR),BANK,))
@@ -478,6 +488,7 @@ top-wire-eco: $(TOP_DIR)/wire_eco.odb
 top-wire-eco-2: $(TOP_WIRE_ECO_2)/wire_eco.odb
 top-clock-eco: $(TOP_DIR)/clock_eco.odb
 top-hold-eco: $(TOP_DIR)/hold_eco.odb
+top-slew-eco: $(TOP_DIR)/slew_eco.odb
 top-final: $(TOP_DIR)/final.odb $(TOP_DIR)/final.gds $(TOP_DIR)/final.png
 top-abstract: $(TOP_FINAL_VIEWS)
 top: top-final
@@ -489,4 +500,4 @@ FORCE:
 
 .PHONY: FORCE bank-synth bank-floorplan bank-pdn bank-global-place bank-place bank-cts bank-global-route \
   bank-route bank-eco bank-final bank-abstract bank-early-views bank top-synth top-floorplan top-pdn top-global-place top-place \
-  top-cts top-global-route top-route top-eco top-route-repair top-route-eco top-wire-eco top-wire-eco-2 top-clock-eco top-hold-eco top-final top-abstract top flow-clean
+  top-cts top-global-route top-route top-eco top-route-repair top-route-eco top-wire-eco top-wire-eco-2 top-clock-eco top-hold-eco top-slew-eco top-final top-abstract top flow-clean

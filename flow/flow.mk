@@ -405,11 +405,11 @@ $(TOP_DIR)/clock_eco.odb: $(TOP_DIR)/clock_eco.stamp
 
 # The hold ECO repairs clock and signal slew, hold, and setup on the clock ECO's routed and
 # extracted database (flow/scripts/hold_eco.tcl). Its slew bounds are at SS and lie below sign-off's
-# limits with a margin: sign-off holds clock pins to 60 ps at TT (about 75 ps at SS) and every pin to
-# 320 ps, and it reads a long net's slew a little higher than the flow's extraction does.
+# limits with a margin: sign-off holds clock pins to 60 ps at TT, which a leaf's wire makes about the
+# same at SS (r27: 70.2 ps at SS, 65.2 ps at TT on one pin), and every pin to 320 ps.
 HOLD_ECO_SOURCE ?= clock_eco
 HOLD_ECO_MARGIN ?= 8
-HOLD_ECO_CLOCK_SLEW ?= 70
+HOLD_ECO_CLOCK_SLEW ?= 55
 HOLD_ECO_SLEW ?= 290
 HOLD_ECO_SLEW_CELL ?= BUFx6f_ASAP7_75t_L
 HOLD_ECO_SETUP_TARGET ?= 10

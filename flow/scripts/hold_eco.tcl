@@ -2,8 +2,10 @@
 # The clock ECO changes clock arrivals, and its own timing after its edits lacks the parasitics of
 # the nets that it cut. This stage, the last before the final one, times the clock ECO's extracted
 # routes against the bank's final views, which sign-off reads, and:
-# - moves each clock leaf driver whose register clock pins have more than HOLD_ECO_CLOCK_SLEW of
-#   slew at SS to the centre of its sinks and sizes it up one step;
+# - gives the sinks of a clock leaf that have more than HOLD_ECO_CLOCK_SLEW of slew at SS a copy of
+#   the leaf buffer at their own centre, or, where every sink of the leaf is that slow, moves the
+#   buffer to their centre and sizes it up one step. A leaf's clock slew comes mostly from its wire,
+#   so it is about the same at SS as at TT, where sign-off holds it to 60 ps;
 # - gives each signal pin with more than HOLD_ECO_SLEW of slew at SS a buffer of its own where the
 #   net's global route runs midway between its driver and the pin, outside the macros, since such a
 #   pin sits at the end of a long wire whose own resistance makes the slew;
@@ -50,6 +52,13 @@ set moved [dict create]
 set clock_slew $::env(HOLD_ECO_CLOCK_SLEW)
 set leaf_sizes {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set leaves_repaired 0
+set leaf_copies 0
+proc centre_of {iterms} {
+    set xs [lmap iterm $iterms {lindex [$iterm getAvgXY] 1}]
+    set ys [lmap iterm $iterms {lindex [$iterm getAvgXY] 2}]
+    return [list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+        [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
+}
 foreach port {clk pclk} {
     foreach net [clock_nets [[$block findBTerm $port] getNet] 1] {
         set driver [$net getFirstOutput]
@@ -62,32 +71,69 @@ foreach port {clk pclk} {
         if {$index < 0} {
             continue
         }
+        set slow {}
         set worst 0.0
         foreach iterm $sinks {
-            set worst [expr {max($worst, [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max_rise])}]
+            set slew [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max_rise]
+            set worst [expr {max($worst, $slew)}]
+            if {$slew > $clock_slew} {
+                lappend slow $iterm
+            }
         }
-        if {$worst <= $clock_slew} {
+        if {![llength $slow]} {
             continue
         }
-        set xs [lmap iterm $sinks {lindex [$iterm getAvgXY] 1}]
-        set ys [lmap iterm $sinks {lindex [$iterm getAvgXY] 2}]
-        set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
-        set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+        # A net that also drives clock buffers or gates is a branch, whose driver must stay among
+        # its loads: it is only sized up, and only where a sink has 5 ps more than the bound.
+        set branch [expr {[llength [$net getITerms]] - 1 > [llength $sinks]}]
+        if {$branch} {
+            if {$worst <= $clock_slew + 5.0 || $index >= [llength $leaf_sizes] - 1} {
+                continue
+            }
+            $buffer swapMaster [[ord::get_db] findMaster [lindex $leaf_sizes [expr {$index + 1}]]]
+            incr leaves_repaired
+            puts [format "hold eco: clock branch %s, %.1f ps of clock slew at SS on a sink, now %s" \
+                [$buffer getName] $worst [[$buffer getMaster] getName]]
+            continue
+        }
+        incr leaves_repaired
+        if {[llength $slow] < [llength $sinks]} {
+            # Some sinks stand far from the rest, across a macro or along a long run: a copy of the
+            # leaf buffer on the same input net drives them from their own centre.
+            lassign [centre_of $slow] x y
+            set copy [odb::dbInst_create $block [$buffer getMaster] clk_leaf_copy_$leaf_copies]
+            set output [odb::dbNet_create $block clk_leaf_copy_net_$leaf_copies]
+            $output setSigType CLOCK
+            [$copy findITerm A] connect [[$buffer findITerm A] getNet]
+            [$copy findITerm Y] connect $output
+            foreach iterm $slow {
+                $iterm disconnect
+                $iterm connect $output
+            }
+            place_near $copy $x $y
+            incr leaf_copies
+            puts [format "hold eco: clock leaf %s, %.1f ps of clock slew at SS, %d of %d sinks to a copy at %.1f, %.1f" \
+                [$buffer getName] $worst [llength $slow] [llength $sinks] \
+                [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+            continue
+        }
+        # Every sink is slow: the driver moves to their centre, unless that lies in a macro, and is
+        # sized up one step.
+        lassign [centre_of $sinks] x y
         lassign [$driver getAvgXY] found dx dy
-        if {abs($dx - $x) + abs($dy - $y) > [um 10.0]} {
+        if {abs($dx - $x) + abs($dy - $y) > [um 10.0] && ![in_box [macro_boxes] $x $y]} {
             place_near $buffer $x $y
         }
         if {$index < [llength $leaf_sizes] - 1} {
             $buffer swapMaster [[ord::get_db] findMaster [lindex $leaf_sizes [expr {$index + 1}]]]
         }
         dict set moved [$buffer getName] 1
-        incr leaves_repaired
         puts [format "hold eco: clock leaf %s, %.1f ps of clock slew at SS, %d sinks, now %s at %.1f, %.1f" \
             [$buffer getName] $worst [llength $sinks] [[$buffer getMaster] getName] \
-            [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+            [expr {[lindex [$buffer getLocation] 0] / double($dbu)}] [expr {[lindex [$buffer getLocation] 1] / double($dbu)}]]
     }
 }
-puts "hold eco: $leaves_repaired clock leaves over $clock_slew ps"
+puts "hold eco: $leaves_repaired clock leaves over $clock_slew ps, $leaf_copies leaf copies"
 
 # SIGNAL PIN SLEW
 # The timer lists every pin over a limit lowered to HOLD_ECO_SLEW; a listed line that does not parse
@@ -210,6 +256,6 @@ foreach corner $corners {
     read_spef -corner $corner $level_dir/hold_eco_after.spef
 }
 write_figures $reports/hold_eco.rpt $figures_before [timing_figures] \
-    [list clock_leaves_repaired $leaves_repaired slew_buffers $slew_buffers setup_swaps $setup_swaps \
+    [list clock_leaves_repaired $leaves_repaired leaf_copies $leaf_copies slew_buffers $slew_buffers setup_swaps $setup_swaps \
         setup_endpoints_left $setup_left cells_added $added nets_rerouted $rerouted]
 report_check_types -max_slew -violators > $reports/hold_eco_slew.rpt

@@ -2,6 +2,8 @@
 # The clock ECO changes clock arrivals, and its own timing after its edits lacks the parasitics of
 # the nets that it cut. This stage, the last before the final one, times the clock ECO's extracted
 # routes against the bank's final views, which sign-off reads, and:
+# - sizes each SRAM clock pad of the clock ECO so that its SRAM lies at or just after the latest
+#   register less CLOCK_ECO_SKEW plus CLOCK_ECO_MARGIN on the extracted routes;
 # - gives the sinks of a clock leaf that have more than HOLD_ECO_CLOCK_SLEW of slew at SS a copy of
 #   the leaf buffer at their own centre, or, where every sink of the leaf is that slow, moves the
 #   buffer to their centre and sizes it up one step. A leaf's clock slew comes mostly from its wire,
@@ -48,7 +50,84 @@ foreach inst [$block getInsts] {
 }
 set moved [dict create]
 
-# CLOCK PIN SLEW
+# SRAM CLOCK PADS
+# The clock ECO sizes each SRAM clock pad by its own delay, but the pad also takes the SRAM's clock
+# pin off the leaf net, whose driver then runs faster, so the SRAM moves by less than that delay (run
+# r27: 11.6 ps for a pad of 25.5 ps). On the clock ECO's extracted routes each pad takes the size that
+# puts its SRAM at or just after the latest register (top flip-flops, and the banks' registers by
+# their view) less CLOCK_ECO_SKEW plus CLOCK_ECO_MARGIN; the pad's nets keep their parasitics, so the
+# timer reads each size's effect.
+proc arrival {pin} {
+    return [get_property $pin arrival_max_rise]
+}
+set latest 0.0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master]} {
+        set pin [get_pins [$inst getName]/CLK]
+        foreach clock [get_property $pin clocks] {
+            if {[get_name $clock] eq "clk"} {
+                set latest [expr {max($latest, [arrival $pin])}]
+            }
+        }
+    }
+}
+set bank_max {}
+foreach lib $::env(SLOW_MACRO_LIBS) {
+    if {[string match *tlb_bank* $lib]} {
+        set file [open $lib]
+        regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} [read $file] -> bank_max
+        close $file
+    }
+}
+if {$bank_max eq {}} {
+    error "hold eco: no max_clock_tree_path in the bank's slow view"
+}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "tlb_bank"} {
+        set latest [expr {max($latest, [arrival [get_pins [$inst getName]/clk]] + $bank_max)}]
+    }
+}
+set sram_floor [expr {$latest - $::env(CLOCK_ECO_SKEW) + $::env(CLOCK_ECO_MARGIN)}]
+set sram_pad_masters {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL
+    BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set sram_pads_sized 0
+foreach pad [$block getInsts] {
+    if {![string match clk_sram_pad_* [$pad getName]]} {
+        continue
+    }
+    set sram {}
+    foreach iterm [[[$pad findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal] && [string match fakeram* [[[$iterm getInst] getMaster] getName]]} {
+            set sram [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        }
+    }
+    if {$sram eq {}} {
+        continue
+    }
+    set original [[$pad getMaster] getName]
+    set before [arrival $sram]
+    set reaching {}
+    set short {}
+    foreach master $sram_pad_masters {
+        $pad swapMaster [[ord::get_db] findMaster $master]
+        set at [arrival $sram]
+        lappend [expr {$at >= $sram_floor ? "reaching" : "short"}] [list $master $at]
+    }
+    if {[llength $reaching]} {
+        lassign [lindex [lsort -real -index 1 $reaching] 0] best at
+    } else {
+        lassign [lindex [lsort -real -index 1 $short] end] best at
+    }
+    $pad swapMaster [[ord::get_db] findMaster $best]
+    if {$best ne $original} {
+        dict set moved [$pad getName] 1
+        incr sram_pads_sized
+    }
+    puts [format "hold eco: SRAM clock %s at %.1f ps, floor %.1f ps: pad %s %s -> %s, now %.1f ps" \
+        [get_full_name $sram] $before $sram_floor [$pad getName] $original $best $at]
+}
+
 set clock_slew $::env(HOLD_ECO_CLOCK_SLEW)
 set leaf_sizes {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set leaves_repaired 0
@@ -68,7 +147,7 @@ foreach port {clk pclk} {
         }
         set buffer [$driver getInst]
         set index [lsearch -exact $leaf_sizes [[$buffer getMaster] getName]]
-        if {$index < 0} {
+        if {$index < 0 || [string match clk_sram_pad_* [$buffer getName]]} {
             continue
         }
         set slow {}
@@ -256,6 +335,6 @@ foreach corner $corners {
     read_spef -corner $corner $level_dir/hold_eco_after.spef
 }
 write_figures $reports/hold_eco.rpt $figures_before [timing_figures] \
-    [list clock_leaves_repaired $leaves_repaired leaf_copies $leaf_copies slew_buffers $slew_buffers setup_swaps $setup_swaps \
+    [list sram_pads_sized $sram_pads_sized clock_leaves_repaired $leaves_repaired leaf_copies $leaf_copies slew_buffers $slew_buffers setup_swaps $setup_swaps \
         setup_endpoints_left $setup_left cells_added $added nets_rerouted $rerouted]
 report_check_types -max_slew -violators > $reports/hold_eco_slew.rpt

@@ -225,14 +225,28 @@ against 251 ps with SLVT (run r03).
 The tree stage's estimate of the top's long clock nets is not good enough for that balance: the trunk
 runs straight along the central channel on M4 to M6 and routes faster than the bank's wire figures say,
 while the tree's long nets detour around the banks (run r23: bank pins 78 to 83 ps earlier than
-estimated, flat skew 144.1 ps). So after the last wire ECO the clock ECO balances the routed top on
-its extracted arrivals: buffers at the trunk's root delay the four banks until their registers lie no
-earlier than the latest top flip-flop less the 100 ps skew plus a 5 ps margin, an SRAM clock pin
-earlier than that gets buffers at its pin, ``pclk`` leaf copies that stand together are merged and a far
-group of them gets a buffer of its own where the vertical channel meets the central one, and input paths
-with less than 25 ps of hold slack at FF get a delay cell (run r24: flat skew 95.9 ps). Its own timing
-after these edits lacks the cut nets' parasitics, so a hold ECO then repairs hold to 8 ps at FF on the
-extracted routes of the clock ECO (run r25: flat skew 95.1 ps, flat hold +4.7 ps at FF).
+estimated, flat skew 144.1 ps). The register tree's root wire, from the central channel to the north
+strip, can route round the top row of banks on M4 and M5: about 300 um of wire whose own resistance
+gave its far end 482.5 ps of slew at SS on run r27's detailed route. So the route ECO gives each ``clk``
+net above the leaves that has more than 250 ps of slew at SS a buffer where its global route runs
+midway, off the macros. After the last wire ECO the clock ECO balances the routed top on its extracted
+arrivals, timed against the bank's final views: buffers at the trunk's root delay the four banks until
+their registers lie no earlier than the latest top flip-flop less the 100 ps skew plus a 5 ps margin,
+as far as the bank pins stay 5 ps inside their 250 ps budget from the clock pin; buffers at the
+register tree's root delay the top's flip-flops and SRAMs where they lie earlier than the banks' latest
+registers less the same; an SRAM clock pin earlier than the floor gets buffers at its pin, each sized to
+the delay still needed, ``pclk`` leaf
+copies that stand together are merged and a far group of them gets a buffer of its own where the
+vertical channel meets the central one, and input paths with less than 25 ps of hold slack at FF get a
+delay cell (run r24: flat skew 95.9 ps). Its own timing after these edits lacks the cut nets'
+parasitics, so a hold ECO then works on the extracted routes of the clock ECO, against the bank's final
+views: it moves and sizes up clock leaf drivers whose registers see more than 70 ps of clock slew at SS,
+buffers any pin with more than 290 ps of slew at SS where its route runs midway, repairs hold to 8 ps at
+FF, and swaps cells on setup paths with less than 10 ps of slack at SS for faster ones (a delay cell for
+a smaller one) wherever hold stays at 8 ps, since a clock edit can leave an earlier hold repair's delay
+cell on a path that no longer needs it. Its reroute can take a pin that stood under the slew limit over
+it, so a slew ECO then gives the driver of each pin over 305 ps at SS a faster flavour of its own cell,
+which has the same outline and pins, with no new placement or route.
 
 Top-to-bank timing
 ~~~~~~~~~~~~~~~~~~

@@ -45,7 +45,10 @@ also gives its route repair's figures. Run r23 built the same design and flow fr
 folder to the top's final stage (``runs/r23-empty-build-top.rst``); each row is its sign-off run's. Run
 r24 added the clock ECO on r23's routed top (``runs/r24-clock-eco-top.rst``), and r25 the hold ECO
 after it (``runs/r25-hold-eco-top.rst``); each row is its sign-off run's. Run r26 is ``make signoff``
-of the current design from an empty build folder (``runs/r26-empty-build.rst``).
+of the current design from an empty build folder (``runs/r26-empty-build.rst``); its top row is its
+sign-off run's, read from its log. Run r27 rebuilt both levels from an empty build folder with the
+flow changes that r26's misses called for, and ran ``make signoff`` on them
+(``runs/r27-empty-build.rst``); each row is its sign-off run's.
 
 .. list-table::
    :header-rows: 1
@@ -510,3 +513,33 @@ of the current design from an empty build folder (``runs/r26-empty-build.rst``).
      - 0
      - 25,282
      - 173.34 x 115.56
+   * - r26
+     - sibuyan_tlb
+     - ``make signoff`` from an empty build folder at ``ecc0c14``; SIGNOFF FAIL, 26 passed: routing (1 marker), slack, clocks (70.0 ps at TT), electrical (``wire9671/A``); flat timing and clock insertion (258.4 ps at the bank pins) fail (``runs/r26-empty-build.rst``)
+     - -5.34 (sign-off)
+     - not kept
+     - not kept
+     - not kept
+     - 1 (sign-off)
+     - not kept
+     - 359.80 x 332.64
+   * - r27
+     - tlb_bank
+     - ``make signoff`` at ``678fbbf``, bank built from an empty build folder; SIGNOFF PASS, 29 passed with ``lock`` (``runs/r27-empty-build.rst``)
+     - +4.44 (sign-off)
+     - 0
+     - +6.04
+     - 0
+     - 0
+     - 22,940 (synthesis)
+     - 173.34 x 115.56
+   * - r27
+     - sibuyan_tlb
+     - same run, top rebuilt from its tree stage with the gates by name; SIGNOFF FAIL, 28 passed: clocks (65.23 ps at TT, 2 pins), electrical (320.2 ps at SS, 321.4 at FF); flat timing passes; clock insertion fails on a flat skew of 108.1 ps (``runs/r27-empty-build.rst``)
+     - +15.06 (sign-off)
+     - 0
+     - +3.62 (sign-off)
+     - 0
+     - 0 (sign-off routing passes)
+     - 28,695 (synthesis)
+     - 359.80 x 332.64

@@ -99,3 +99,25 @@ lose what the pads add. Its report leaves two nets over the slew limit (``wire96
 At 13:05 UTC the hold ECO was running; the final stage, the top's sign-off and the project checks were
 still to come. The hold ECO repairs hold only, so the top is not expected to meet setup, and this run is
 not expected to give SIGNOFF PASS at the top. Its result is not recorded here.
+
+Result
+------
+
+The run ended at 14:29:06 UTC with ``22 passed, 3 failed`` (exit 2). The figures below were read from
+its log and step logs before its clone and build folder were given up; its sign-off outputs were not
+copied into ``runs/``, and those folders no longer exist.
+
+- Top layout: 19,647 s. The hold ECO added 44 hold cells and ended with the flow's setup at -54.2 ps at
+  SS (on the bank's tree views), hold at +7.2 ps at FF and one pin over the slew limit.
+- Top sign-off: 1,499 s, ``SIGNOFF FAIL``, 26 passed; failed ``routing`` (one Metal Spacing marker on M4
+  at ``u_bank1``), ``slack`` (setup -5.34 ps at SS, ``u_bank0/bank_rsp_valid`` to ``core_rsp_entry[58]``,
+  4 endpoints), ``clocks`` (70.0 ps of clock slew at TT against 60 ps on 2 pins,
+  ``u_request_issue.entry[20]``) and ``electrical`` (``wire9671/A`` over the 320 ps slew limit).
+- ``flat-timing`` failed: bank-to-top setup -11.3 ps at SS, hold -11.3 ps at FF in func and shift.
+- ``clock-insertion`` failed: the top's clock reached the bank pins at 258.4 ps, over the 250 ps budget,
+  behind the clock ECO's four trunk pads; the flat skew was 84.7 ps.
+- Every other project check and self-test passed.
+
+A ``make signoff`` of commit ``206150c``, whose layout stages equal ``ecc0c14``'s, failed the same
+electrical, slack and clocks items, on the same pins and path, on two other machines. Their causes and
+the flow's answers are in ``runs/r27-empty-build.rst``.

@@ -23,23 +23,34 @@ keeps sweep reads, issue-slot invalidations and sync acknowledges waiting (commi
 `test=throughput` has a last phase that fails on the RTL before the fix.
 
 The current design is not signed off. It will be once one `make signoff` from an empty build folder
-gives SIGNOFF PASS at both levels and every project check passes. Run r26 is the first such run
-(`runs/r26-empty-build.rst`): its bank gives SIGNOFF PASS with r23's figures, but its top's layout
-left r23's at the tree stage (below, Known weaknesses), and on it the clock ECO left -50.2 ps of
-setup at SS, which the hold ECO after it does not set out to repair; so the ECO stages that
-closed r23's top do not close every layout that a rebuild gives. The current design's best layout so
-far is run r25's (`runs/r25-hold-eco-top.rst`): run r23's
-layouts from an empty build folder (`runs/r23-empty-build-top.rst`), then, on r23's routed top, the two
-ECO stages that `make top` now ends with, run stage by stage in r23's build folder. The clock ECO
-(`flow/scripts/clock_eco.tcl`, run r24, `runs/r24-clock-eco-top.rst`) pads the trunk, the early SRAM
-clock and the `pclk` branches by their routed arrivals, since the tree stage's clock wire estimate
-does not hold for the top's long clock nets, and puts hold cells on the input paths; the hold ECO
-(`flow/scripts/hold_eco.tcl`, run r25) repairs hold on the extracted routes. On these layouts the bank
-gives SIGNOFF PASS with 29 passed (`runs/r23-signoff-tlb_bank.txt`; setup +4.44 ps at SS, hold
-+6.04 ps at FF), the top gives SIGNOFF PASS with 29 passed (`runs/r25-signoff-sibuyan_tlb.txt`; setup
-+9.4 ps at SS, hold +6.6 ps at FF, no pin over the slew limit), flat timing passes in both modes at SS
-and FF (+4.4 ps of setup at SS), `make clock-insertion` passes (flat skew 95.1 ps), and every project
-check passes. `signoff/pending` is empty, and `runs/signoff.csv` holds r25's top figures.
+gives SIGNOFF PASS at both levels and every project check passes. Run r26, the first such run
+(`runs/r26-empty-build.rst`), failed at the top on routing, slack, clocks and electrical, and on the
+flat-timing and clock-insertion checks. Run r27 (`runs/r27-empty-build.rst`) traced each miss on a
+rebuilt layout and changed the flow:
+- the tree stage takes the clock gates by name, not by memory address, so that its database repeats
+  (byte for byte in two environments of different sizes, where the former order gave two);
+- the route ECO splits the register tree's root wire, which routed round `u_bank0` for about 300 um
+  and was the electrical miss `wire9671/A`;
+- the clock ECO and the hold ECO time the top against the bank's final views, as sign-off does, the
+  clock ECO keeps the bank pins inside the plan's 250 ps budget and pads the register tree's root
+  where the top runs early, and the hold ECO repairs clock and signal slew and wins back setup by cell
+  swaps (delay cells on bank-to-top paths that the clock edits made needless among them);
+- after r27's sign-off: a slew ECO that gives drivers near the slew limit a faster flavour with no new
+  route, a copy of a clock leaf's buffer for sinks that lie far from the rest, and SRAM clock pads
+  sized on the extracted routes.
+
+r27's `make signoff` at commit `678fbbf`, on the layouts that the run built from an empty build
+folder, ended with `23 passed, 2 failed`: the bank gives SIGNOFF PASS with 29 passed; the top gives SIGNOFF FAIL with 28 passed, on
+`clocks` (65.2 ps of clock slew at TT on two flip-flops, against 60 ps) and `electrical` (one net's
+loads at 320.2 ps at SS and 321.4 ps at FF, against 320 ps), with setup +15.1 ps, hold +3.6 ps, routing,
+DRC and LVS passing; flat timing passes; `make clock-insertion` fails on a flat skew of 108.1 ps
+against 100 ps. The last three flow changes answer these three misses; run r28
+(`runs/r28-make-signoff.rst`) is `make signoff` with them, on r27's layout up to its clock ECO. The
+best layout that has given SIGNOFF PASS at the top with every project check is still run r25's
+(`runs/r25-hold-eco-top.rst`), whose top was built stage by stage on r23's: its bank gives SIGNOFF
+PASS with 29 passed (`runs/r23-signoff-tlb_bank.txt`), its top SIGNOFF PASS with 29 passed
+(`runs/r25-signoff-sibuyan_tlb.txt`; setup +9.4 ps at SS, hold +6.6 ps at FF), and `runs/signoff.csv`
+holds its top figures. `signoff/pending` is empty.
 
 Release 1.0 stays at commit `88839d8`, with the figures below; `git checkout 88839d8 && make THREADS=8
 signoff` from an empty build folder rebuilds it. The release 1.1 work, hold repair at its causes, is
@@ -108,8 +119,10 @@ top's route ECO mends that leaf, and the procedure is left as it is for the same
 
 Known weaknesses, each recorded in `runs/r11-top-closure.rst`, `runs/r12-top-closure.rst`,
 `runs/r13-wire-eco.rst` or `runs/r14-wire-eco-top.rst`:
-- The top's clock balance with the banks rests partly on one route, the register tree's root wire over
-  `u_bank0`, since the tree stage estimates the trunk to the bank pins 66 to 83 ps slower than it routes.
+- The top's clock balance with the banks rests partly on one route, the register tree's root wire from
+  the central channel to the north strip, since the tree stage estimates the trunk to the bank pins 66
+  to 83 ps slower than it routes. That wire routes over `u_bank0` on M7 or round it on M4 and M5; round,
+  it is about 300 um long, and the route ECO splits it with a buffer (run r27).
 - The row-crossing nets between the north strip and the central channel have no repeater site along
   their 114 um or more. The wire ECO keeps them under the slew limit only by their layers (M6 and M7):
   the highest of the nets that it selected is 279.2 ps after its second pass, 41 ps under the limit.
@@ -130,19 +143,26 @@ Known weaknesses, each recorded in `runs/r11-top-closure.rst`, `runs/r12-top-clo
   repeats the route ECO's legalization and reroute block, and the bank-view reading of the top's tree
   stage; the hold ECO repeats the same block and the route repair's hold call. Sharing them would change the stamped inputs of the bank's finished stages or of the top's
   finished ones, so they stay until those stages are rebuilt for another reason.
-- The clock ECO counts its trunk and SRAM pads by their cell delays on a timer that has lost the cut
-  nets' parasitics, and takes the banks' registers from the bank view's clock tree paths, which in
-  r23 lay 17 ps before the flat arrivals; r25's flat skew meets the limit by 4.9 ps. It weighs no
-  setup: on r26's layout its four trunk pads (98.6 ps) took the bank-to-top paths into
-  `core_rsp_entry` to -50.2 ps at SS (`runs/r26-empty-build.rst`).
-- The hold ECO repairs hold on the flow's timing of the top with the banks' views, as the route repair
-  does; the flat timing after it passes at FF by 4.7 ps.
-- The top's layout does not repeat from RTL. The tree stage's last step pads early clock-gate branches
-  one at a time, in the order of `lsort -unique` on the gates' OpenDB handles
-  (`flow/scripts/cts_sibuyan_tlb.tcl`, procedure `gate_branches`), that is, by their addresses in
-  memory. Run r26 padded the same 35 gates as r23 in another order, and the two layouts part from
-  there (`runs/r26-empty-build.rst`). The bank repeats byte for byte. Ordering the gates by name
-  changes the top's layout, so it waits for a run that rebuilds the top.
+- The clock ECO counts its trunk, register root and SRAM pads by their cell delays on a timer that has
+  lost the cut nets' parasitics, and takes the banks' registers from the bank view's clock tree paths,
+  which in r23 lay 17 ps before the flat arrivals. It sizes the pads by clock arrivals alone; the setup
+  that a pad takes from the paths out of the banks is won back by the hold ECO's setup recovery, which
+  swaps cells only and so cannot mend a path without a delay cell or a slower flavour on it.
+- The hold ECO repairs hold on the flow's timing of the top with the banks' final views; flat timing,
+  with the banks' netlists and parasitics, is the check across the boundary.
+- The route ECO's clock net split and the hold ECO's slew buffers go at a point of the net's global
+  route chosen by the Manhattan distances to the driver and the far pins, not by the length along the
+  route; on a route that detours, the two halves are unequal.
+- `duplicates` lists, among the ECO stages' scripts: the reading of the timer's slew report in the
+  wire ECO, the hold ECO and the slew ECO; the stages' common opening (database, constraints,
+  extraction) in the slew ECO and the clock and hold ECOs; and the hold ECO's `centre_of`, which repeats
+  `pins_point` of `flow/scripts/route_midpoint.tcl`. Sharing them would change the stamped inputs of
+  stages that runs r27 and r28 built, so they stay until those stages are rebuilt for another reason.
+- Before commit `cb6a22d` the tree stage took the clock gates for branch padding in the order of their
+  OpenDB handles, that is, by their addresses in memory, so the top's layout did not repeat from RTL
+  (runs r23 and r26 left each other at the tree stage). The gates are now
+  taken by name; two runs of the tree stage in environments of different sizes gave byte-identical
+  databases (`runs/r27-empty-build.rst`), where the former order gave two different ones.
 
 Known weaknesses of the release 1.1 work, recorded in `runs/r17-hold-census.rst` to
 `runs/r20-release-candidate.rst`:

@@ -428,7 +428,7 @@ $(TOP_DIR)/hold_eco.odb: $(TOP_DIR)/hold_eco.stamp
 SLEW_ECO_LIMIT ?= 305
 SLEW_ECO_SETTINGS = SLEW_ECO_LIMIT=$(SLEW_ECO_LIMIT) HOLD_ECO_MARGIN=$(HOLD_ECO_MARGIN)
 $(TOP_DIR)/slew_eco.stamp: $(TOP_DIR)/hold_eco.odb $(TOP_REPORT_DEPS) FORCE | $(TOP_DIR)/logs
-	$(call stamp,$< $(TOP_REPORT_DEPS) flow/sdc/$(TOP).sdc $(SCRIPTS)/load.tcl $(SCRIPTS)/slew_eco.tcl $(SCRIPTS)/setup_recovery.tcl $(SCRIPTS)/eco_figures.tcl $(SCRIPTS)/violations.tcl,$(TOP_COMMON) $(TOP_REPORT_VIEWS) $(FLOW_SETTINGS) $(TOP_LATE_SETTINGS) $(SLEW_ECO_SETTINGS) $(LAYOUT_THREADS))
+	$(call stamp,$< $(TOP_DIR)/hold_eco_after.spef $(TOP_REPORT_DEPS) flow/sdc/$(TOP).sdc $(SCRIPTS)/load.tcl $(SCRIPTS)/slew_eco.tcl $(SCRIPTS)/setup_recovery.tcl $(SCRIPTS)/eco_figures.tcl $(SCRIPTS)/violations.tcl,$(TOP_COMMON) $(TOP_REPORT_VIEWS) $(FLOW_SETTINGS) $(TOP_LATE_SETTINGS) $(SLEW_ECO_SETTINGS) $(LAYOUT_THREADS))
 $(TOP_DIR)/slew_eco.odb: $(TOP_DIR)/slew_eco.stamp
 	$(call run,$(TOP_ENV) $(TOP_REPORT_VIEWS) $(TOP_LATE_SETTINGS) $(SLEW_ECO_SETTINGS),slew_eco,$(OPENROAD_RUN) $(SCRIPTS)/slew_eco.tcl)
 

@@ -2,11 +2,11 @@
 # The hold ECO routes every signal net again after its edits, and a new route can take a pin that
 # stood under the slew limit over it: on run r27's hold ECO the 123 AND3x1 loads of one BUFx6f's net
 # rose to 321.4 ps at SS, against 320 ps, from under 290 ps before its reroute. This stage, the last
-# before the final one, changes no placement and no route. On the hold ECO's extracted routes, timed
-# against the bank's final views, it gives the driver of each pin over SLEW_ECO_LIMIT at SS a faster
-# flavour of its own cell (the three flavours share outline and pins), the fastest that leaves every
-# hold path through the driver at HOLD_ECO_MARGIN or above at every corner (or no worse, where one was
-# below), and takes the report again until no swap is left to make.
+# before the final one, changes no placement and no route. On the hold ECO's extraction of its
+# routes, timed against the bank's final views, it gives the driver of each pin over SLEW_ECO_LIMIT at
+# SS a faster flavour of its own cell (the three flavours share outline and pins), the fastest that
+# leaves every hold path through the driver at HOLD_ECO_MARGIN or above at every corner (or no worse,
+# where one was below), and takes the report again until no swap is left to make.
 set input_db $::env(LEVEL_DIR)/hold_eco.odb
 source flow/scripts/load.tcl
 set ::clock_tree_built 1
@@ -19,11 +19,10 @@ source flow/scripts/setup_recovery.tcl
 set limit $::env(SLEW_ECO_LIMIT)
 set hold_floor $::env(HOLD_ECO_MARGIN)
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $level_dir/slew_eco_before.spef
+# The hold ECO's own extraction of its routes is read, not made again: extraction drops the
+# router's patches from the database, which this stage writes back.
 foreach corner $corners {
-    read_spef -corner $corner $level_dir/slew_eco_before.spef
+    read_spef -corner $corner $level_dir/hold_eco_after.spef
 }
 set figures_before [timing_figures]
 

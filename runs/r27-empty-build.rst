@@ -189,4 +189,4 @@ a flow change after this run:
   424.9 ps against a floor of 412.0 ps.
 
 A second ``make signoff`` in the same clone at ``6353660`` (run r28, ``runs/r28-make-signoff.rst``)
-reruns the hold ECO, the new slew ECO and the final stage on this run's clock-ECO database.
+reran the hold ECO, the new slew ECO and the final stage on this run's clock-ECO database.

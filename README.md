@@ -44,8 +44,12 @@ folder, ended with `23 passed, 2 failed`: the bank gives SIGNOFF PASS with 29 pa
 `clocks` (65.2 ps of clock slew at TT on two flip-flops, against 60 ps) and `electrical` (one net's
 loads at 320.2 ps at SS and 321.4 ps at FF, against 320 ps), with setup +15.1 ps, hold +3.6 ps, routing,
 DRC and LVS passing; flat timing passes; `make clock-insertion` fails on a flat skew of 108.1 ps
-against 100 ps. The last three flow changes answer these three misses; run r28
-(`runs/r28-make-signoff.rst`) is `make signoff` with them, on r27's layout up to its clock ECO. The
+against 100 ps. Three later flow changes answer these three misses. Run r28
+(`runs/r28-make-signoff.rst`), `make signoff` with them on r27's layout up to its clock ECO, met them:
+the top's `slack` (setup +13.6 ps, hold +6.9 ps), `clocks` and `electrical` pass. But its new slew ECO
+extracted the routes before writing its database, which drops the router's patches, so the top failed
+`routing`, `drc` and `lvs`; commit `c5f98ef` reads the hold ECO's extraction instead, and run r29 is
+`make signoff` with it. The
 best layout that has given SIGNOFF PASS at the top with every project check is still run r25's
 (`runs/r25-hold-eco-top.rst`), whose top was built stage by stage on r23's: its bank gives SIGNOFF
 PASS with 29 passed (`runs/r23-signoff-tlb_bank.txt`), its top SIGNOFF PASS with 29 passed

@@ -48,7 +48,10 @@ after it (``runs/r25-hold-eco-top.rst``); each row is its sign-off run's. Run r2
 of the current design from an empty build folder (``runs/r26-empty-build.rst``); its top row is its
 sign-off run's, read from its log. Run r27 rebuilt both levels from an empty build folder with the
 flow changes that r26's misses called for, and ran ``make signoff`` on them
-(``runs/r27-empty-build.rst``); each row is its sign-off run's.
+(``runs/r27-empty-build.rst``); each row is its sign-off run's. Runs r28 and r29 are ``make signoff``
+again in r27's clone and build folder after later flow changes, each rebuilding only the stages whose
+inputs changed (``runs/r28-make-signoff.rst``, ``runs/r29-make-signoff.rst``); each row is its
+sign-off run's.
 
 .. list-table::
    :header-rows: 1
@@ -539,6 +542,36 @@ flow changes that r26's misses called for, and ran ``make signoff`` on them
      - +15.06 (sign-off)
      - 0
      - +3.62 (sign-off)
+     - 0
+     - 0 (sign-off routing passes)
+     - 28,695 (synthesis)
+     - 359.80 x 332.64
+   * - r28
+     - sibuyan_tlb
+     - ``make signoff`` at ``6353660``: hold ECO with SRAM pad sizing and leaf copies, new slew ECO; SIGNOFF FAIL, 27 passed: slack, clocks and electrical pass; routing, DRC and LVS fail (the slew ECO's database lost the router's patches) (``runs/r28-make-signoff.rst``)
+     - +13.64 (sign-off)
+     - 0
+     - +6.93 (sign-off)
+     - 0
+     - 16,423 M2 Min_Area and others (sign-off)
+     - 28,695 (synthesis)
+     - 359.80 x 332.64
+   * - r29
+     - tlb_bank
+     - ``make signoff`` at ``c5f98ef``; SIGNOFF PASS, 29 passed with ``lock`` (``runs/r29-make-signoff.rst``)
+     - +4.44 (sign-off)
+     - 0
+     - +6.04
+     - 0
+     - 0
+     - 22,940 (synthesis)
+     - 173.34 x 115.56
+   * - r29
+     - sibuyan_tlb
+     - same run, slew ECO reading the hold ECO's extraction; SIGNOFF PASS, 30 passed with ``lock`` and ``record``; flat timing and clock insertion pass (flat skew 84.4 ps), every project check passes (``runs/r29-make-signoff.rst``)
+     - +13.64 (sign-off)
+     - 0
+     - +6.93 (sign-off)
      - 0
      - 0 (sign-off routing passes)
      - 28,695 (synthesis)

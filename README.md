@@ -22,10 +22,26 @@ keeps sweep reads, issue-slot invalidations and sync acknowledges waiting (commi
 *Sibuyan-TLB interface*, section Issue slot). The testbench's issue-slot check follows this rule, and
 `test=throughput` has a last phase that fails on the RTL before the fix.
 
-The current design is not signed off. It will be once one `make signoff` from an empty build folder
-gives SIGNOFF PASS at both levels and every project check passes. Run r26, the first such run
-(`runs/r26-empty-build.rst`), failed at the top on routing, slack, clocks and electrical, and on the
-flat-timing and clock-insertion checks. Run r27 (`runs/r27-empty-build.rst`) traced each miss on a
+The current design at commit `c5f98ef` gives SIGNOFF PASS at both levels and passes every project
+check in one `make signoff`: run r29 (`runs/r29-make-signoff.rst`) ended with `25 passed, 0 failed`.
+It is not yet signed off by this project's own rule, which asks for that result from one `make
+signoff` started in an empty build folder (below).
+The bank gives SIGNOFF PASS with 29 passed (`runs/r29-signoff-tlb_bank.txt`; setup +4.44 ps at SS,
+hold +6.04 ps at FF, 24.671 mW) and the top SIGNOFF PASS with 30 passed (`runs/r29-signoff-sibuyan_tlb.txt`;
+setup +13.64 ps, hold +6.93 ps, 120.11 mW); flat timing passes in both modes (+4.4 ps of setup at SS,
++6.0 ps of hold at FF), and `make clock-insertion` passes (bank pins at 182.2 ps, flat skew 84.4 ps).
+That run found every stage up to date by content and rebuilt the last two; the layouts were built in
+one build folder over runs r27 to r29, the bank and the top's first stages from an empty folder, each
+later stage when its flow changed (`runs/r29-make-signoff.rst` lists which commit built which stage).
+One `make signoff` at `c5f98ef` from an empty build folder in a single run (about six hours) has not
+been run, so the claim that a rebuild gives these layouts rests on the stages' content stamps and on
+their repeating: the bank has repeated byte for byte, the top's tree stage now repeats, and the later
+stages' repeating from run to run was not tested. `runs/signoff.csv` still holds run r25's top
+figures, since r29's sign-off runs were not made with `--record`.
+
+How the flow got there: run r26, the first `make signoff` of the current design from an empty build
+folder (`runs/r26-empty-build.rst`), failed at the top on routing, slack, clocks and electrical, and on
+the flat-timing and clock-insertion checks. Run r27 (`runs/r27-empty-build.rst`) traced each miss on a
 rebuilt layout and changed the flow:
 - the tree stage takes the clock gates by name, not by memory address, so that its database repeats
   (byte for byte in two environments of different sizes, where the former order gave two);
@@ -39,22 +55,11 @@ rebuilt layout and changed the flow:
   route, a copy of a clock leaf's buffer for sinks that lie far from the rest, and SRAM clock pads
   sized on the extracted routes.
 
-r27's `make signoff` at commit `678fbbf`, on the layouts that the run built from an empty build
-folder, ended with `23 passed, 2 failed`: the bank gives SIGNOFF PASS with 29 passed; the top gives SIGNOFF FAIL with 28 passed, on
-`clocks` (65.2 ps of clock slew at TT on two flip-flops, against 60 ps) and `electrical` (one net's
-loads at 320.2 ps at SS and 321.4 ps at FF, against 320 ps), with setup +15.1 ps, hold +3.6 ps, routing,
-DRC and LVS passing; flat timing passes; `make clock-insertion` fails on a flat skew of 108.1 ps
-against 100 ps. Three later flow changes answer these three misses. Run r28
-(`runs/r28-make-signoff.rst`), `make signoff` with them on r27's layout up to its clock ECO, met them:
-the top's `slack` (setup +13.6 ps, hold +6.9 ps), `clocks` and `electrical` pass. But its new slew ECO
-extracted the routes before writing its database, which drops the router's patches, so the top failed
-`routing`, `drc` and `lvs`; commit `c5f98ef` reads the hold ECO's extraction instead, and run r29 is
-`make signoff` with it. The
-best layout that has given SIGNOFF PASS at the top with every project check is still run r25's
-(`runs/r25-hold-eco-top.rst`), whose top was built stage by stage on r23's: its bank gives SIGNOFF
-PASS with 29 passed (`runs/r23-signoff-tlb_bank.txt`), its top SIGNOFF PASS with 29 passed
-(`runs/r25-signoff-sibuyan_tlb.txt`; setup +9.4 ps at SS, hold +6.6 ps at FF), and `runs/signoff.csv`
-holds its top figures. `signoff/pending` is empty.
+r27's `make signoff` at commit `678fbbf` ended with `23 passed, 2 failed` (top `clocks` and
+`electrical`, and `make clock-insertion` on a flat skew of 108.1 ps); run r28
+(`runs/r28-make-signoff.rst`) at `6353660` met those three, but its new slew ECO wrote its database
+after extracting, which drops the router's patches, and failed `routing`, `drc` and `lvs`, which
+`c5f98ef` mends. `signoff/pending` is empty.
 
 Release 1.0 stays at commit `88839d8`, with the figures below; `git checkout 88839d8 && make THREADS=8
 signoff` from an empty build folder rebuilds it. The release 1.1 work, hold repair at its causes, is

@@ -22,101 +22,42 @@ keeps sweep reads, issue-slot invalidations and sync acknowledges waiting (commi
 *Sibuyan-TLB interface*, section Issue slot). The testbench's issue-slot check follows this rule, and
 `test=throughput` has a last phase that fails on the RTL before the fix.
 
-The current design at commit `c5f98ef` gives SIGNOFF PASS at both levels and passes every project
-check in one `make signoff`: run r29 (`runs/r29-make-signoff.rst`) ended with `25 passed, 0 failed`.
-It is not yet signed off by this project's own rule, which asks for that result from one `make
-signoff` started in an empty build folder (below).
-The bank gives SIGNOFF PASS with 29 passed (`runs/r29-signoff-tlb_bank.txt`; setup +4.44 ps at SS,
-hold +6.04 ps at FF, 24.671 mW) and the top SIGNOFF PASS with 30 passed (`runs/r29-signoff-sibuyan_tlb.txt`;
-setup +13.64 ps, hold +6.93 ps, 120.11 mW); flat timing passes in both modes (+4.4 ps of setup at SS,
-+6.0 ps of hold at FF), and `make clock-insertion` passes (bank pins at 182.2 ps, flat skew 84.4 ps).
-That run found every stage up to date by content and rebuilt the last two; the layouts were built in
-one build folder over runs r27 to r29, the bank and the top's first stages from an empty folder, each
-later stage when its flow changed (`runs/r29-make-signoff.rst` lists which commit built which stage).
-One `make signoff` at `c5f98ef` from an empty build folder in a single run (about six hours) has not
-been run, so the claim that a rebuild gives these layouts rests on the stages' content stamps and on
-their repeating: the bank has repeated byte for byte, the top's tree stage now repeats, and the later
-stages' repeating from run to run was not tested. `runs/signoff.csv` still holds run r25's top
-figures, since r29's sign-off runs were not made with `--record`.
+The current design is at commit `c5f98ef`; the commits after it change records and documents only. Its
+`make signoff`, run r29 (`runs/r29-make-signoff.rst`), ended with `25 passed, 0 failed`: SIGNOFF PASS
+for `tlb_bank` with 29 passed (`runs/r29-signoff-tlb_bank.txt`) and for `sibuyan_tlb` with 30 passed
+(`runs/r29-signoff-sibuyan_tlb.txt`), and every project check and self-test passed. Its figures are
+under *Targets and results*. `signoff/pending` is empty.
 
-How the flow got there: run r26, the first `make signoff` of the current design from an empty build
-folder (`runs/r26-empty-build.rst`), failed at the top on routing, slack, clocks and electrical, and on
-the flat-timing and clock-insertion checks. Run r27 (`runs/r27-empty-build.rst`) traced each miss on a
-rebuilt layout and changed the flow:
-- the tree stage takes the clock gates by name, not by memory address, so that its database repeats
-  (byte for byte in two environments of different sizes, where the former order gave two);
-- the route ECO splits the register tree's root wire, which routed round `u_bank0` for about 300 um
-  and was the electrical miss `wire9671/A`;
-- the clock ECO and the hold ECO time the top against the bank's final views, as sign-off does, the
-  clock ECO keeps the bank pins inside the plan's 250 ps budget and pads the register tree's root
-  where the top runs early, and the hold ECO repairs clock and signal slew and wins back setup by cell
-  swaps (delay cells on bank-to-top paths that the clock edits made needless among them);
-- after r27's sign-off: a slew ECO that gives drivers near the slew limit a faster flavour with no new
-  route, a copy of a clock leaf's buffer for sinks that lie far from the rest, and SRAM clock pads
-  sized on the extracted routes.
+The current design is not yet signed off by this project's own rule, which asks for that result from
+one `make signoff` started in an empty build folder. r29's layouts were built in one build folder over
+runs r27 to r29, each stage when its inputs changed (`runs/r29-make-signoff.rst` lists which commit
+built which stage); r29 rebuilt the top's slew ECO and final stage and found every other stage up to
+date by content. One `make signoff` at `c5f98ef` from an empty build folder, a single run of about six
+hours, has not been made. `runs/signoff.csv` holds run r25's top figures, since r29's sign-off runs
+were not made with `--record`.
 
-r27's `make signoff` at commit `678fbbf` ended with `23 passed, 2 failed` (top `clocks` and
-`electrical`, and `make clock-insertion` on a flat skew of 108.1 ps); run r28
-(`runs/r28-make-signoff.rst`) at `6353660` met those three, but its new slew ECO wrote its database
-after extracting, which drops the router's patches, and failed `routing`, `drc` and `lvs`, which
-`c5f98ef` mends. `signoff/pending` is empty.
+Release 1.0 is the design at commit `88839d8` (`runs/release-1.0.rst`), and both its levels are signed
+off; its figures are under *Targets and results*. Run r15, `make THREADS=8 signoff` from an empty build
+folder in a fresh clone of that commit, rebuilt both levels from RTL and ended with `23 passed, 0
+failed` (`runs/r15-empty-build.rst`, with the sign-off outputs `runs/r15-signoff-tlb_bank.txt` and
+`runs/r15-signoff-sibuyan_tlb.txt`). On its layouts the sign-off command passes with the release bars
+at both levels, 29 checks for the bank and 30 for the top (`runs/r15-release-runs.rst`). r15's reports,
+final netlists and DEFs are byte for byte those of runs r13 and r14, and run r16 built both levels
+again from an empty build folder at commit `1c1ec2c`, the release's design, with the same sign-off
+figures (`runs/r16-empty-build.rst`). `git checkout 88839d8 && make THREADS=8 signoff` from an empty
+build folder rebuilds the release; such a run takes 4 to 7.4 hours at 8 threads, so CI does not run it.
 
-Release 1.0 stays at commit `88839d8`, with the figures below; `git checkout 88839d8 && make THREADS=8
-signoff` from an empty build folder rebuilds it. The release 1.1 work, hold repair at its causes, is
-deferred until the top is signed off with the issue-slot fix; its flow changes are in the tree and in
-the layouts of runs r22 and r23. The census of its hold buffers (`runs/r17-hold-census.rst`)
-found 93% of a bank's 3,749 and 69% of the top's 11,693 on scan hops, and most of the rest bought by the
-flow's flat 20 ps hold margin. The flow now reorders each scan chain along the clock tree's leaves
-(`flow/scripts/scan_order.tcl`), lets hold repair use the library's delay cells
-(`flow/scripts/hold_repair.tcl`), repairs hold to 5 ps at the tree stage and 8 ps at global route, as
-derived in `doc/plan.rst` (Hold margin), and pads the top's early clock-gate branches. Run r20 rebuilt
-the bank with it: 94 hold buffers, SIGNOFF PASS, setup +2.7 ps at SS, hold +6.6 ps at FF and 24.68 mW.
-Its top reached 921 hold buffers at global route, but its route repair stopped on a buffer that it could
-not legalize, on a scan link that the first scan order had made 456 um long; the order now keeps each
-run's first flop and every unchanged link with its buffers (`runs/r20-release-candidate.rst`). Run r21 rebuilt the bank with it and a fanout
-bound at global route: 75 hold buffers, SIGNOFF PASS with `lock`, setup +4.4 ps at SS, hold +6.0 ps at
-FF, 24.671 mW (`runs/r21-release-candidate.rst`). Its top holds 1,030 hold buffers (11,693 in
-release 1.0) and cuts the flat clock skew from 89.0 to 81.4 ps, but it is not signed off: setup misses
-by 15.6 ps on an input path whose two delay cells are slow at SS, and by 24.5 ps on the output path to
-`scan_out[1]`, two row-crossing nets are over the slew limit (348.4 ps), and one `pclk` clock pin has
-81 ps of slew at TT. For r22 the flow ends each top chain at the flip-flop nearest the test pins that
-placement may still move, lets the top's delay cells go only where 50 ps of setup slack stays, and has
-the wire ECO move up the nets of output-port paths with less than 40 ps of slack; on r23's layout,
-built with that flow, r21's misses are gone and others stood (above). `make hold-budget` holds each
-level to 1,000 and 3,000 hold buffers; it counts the resizer's `hold<N>` cells, so the clock ECO's
-hold cells (`clk_eco_hold_*`, 21 in r24 and r25) are not in its count.
-
-Release 1.0 is the design at commit `88839d8` (`runs/release-1.0.rst`). Both levels are signed off.
-Run r15, `make THREADS=8 signoff` from an empty build folder in a fresh clone of that commit, rebuilt
-both levels from RTL and ended with `23 passed, 0 failed`: SIGNOFF PASS at each level and every project
-check (`runs/r15-empty-build.rst`). On its layouts the sign-off command passes with the release bars at
-both levels (`runs/r15-release-runs.rst`). Its `signoff/pending` was empty, as the current design's is.
-
-- `tlb_bank`: SIGNOFF PASS, 28 checks passed (`runs/r15-signoff-tlb_bank.txt`), and 29 with the
-  release bars (`runs/r15-release-tlb_bank.txt`). Setup is met at SS by 0.08 ps, so the bank has no
-  setup margin left.
-- `sibuyan_tlb`: SIGNOFF PASS, 29 checks passed (`runs/r15-signoff-sibuyan_tlb.txt`), and 30 with the
-  release bars (`runs/r15-release-sibuyan_tlb.txt`). Setup is +30.1 ps at SS and hold +12.0 ps at FF,
-  no pin is over the slew limit, and routing, DRC, LVS, the grid, static drop and power pass. Up to run
-  r13 the top was open on its electrical class, with 5 pins over the 320 ps slew limit at SS (worst
-  385.9 ps) on nets 114 to 180 um long that cross or skirt the rows of banks with no repeater site
-  along them. Three route ECOs (r12) and a wire ECO with twice M3's width (r13) did not close it. The
-  wire ECO of run r14 keeps each such net's global route and moves its runs of 10 um or more on M2 to
-  M5 up to M6 and M7 (about 12 ohm per um against 19 to 46), in two passes, and routes the top again
-  (`runs/r14-wire-eco-top.rst`).
-- Flat timing across the hierarchy passes in both modes at SS and FF (top to bank +37.3 ps, bank to
-  top +27.0 ps at SS), and `make clock-insertion` passes (flat 418.0 to 506.9 ps at SS, skew 89.0 ps).
-  The scan flush passes at both levels.
-- The flow repeats its layouts from RTL at 8 threads: r15's reports, final netlists and DEFs are
-  byte for byte those of runs r13 and r14, and its sign-off figures are the same. Run r16 built both
-  levels from an empty build folder again, at commit `1c1ec2c` (the release's design), on a machine
-  with an empty build cache: the same sign-off figures at both levels, `lock` passing, and every project
-  check (`runs/r16-empty-build.rst`). Such a run takes 4 to 7.4 hours at 8 threads, so CI does not run
-  it.
-- The sign-off DRC deck draws 245 of the top's 1,224 windows and 44 of the bank's 216. On r16's
-  layouts the DRC check alone ran with other seeds: nine more draws of the bank and five more of the
-  top, all passing (`runs/r16-drc-seeds.rst`). The draws may share windows and their union was not
-  computed; the windows that no draw took have not been checked for DRC.
+The release 1.1 work, hold repair at its causes, waits until the current design is signed off. The
+census of release 1.0's hold buffers (`runs/r17-hold-census.rst`) found 93% of a bank's 3,749 and 69%
+of the top's 11,693 on scan hops, and most of the rest bought by the flow's flat 20 ps hold margin. The
+flow now reorders each scan chain along the clock tree's leaves (`flow/scripts/scan_order.tcl`),
+keeping each run's first flop and every unchanged link with its buffers and ending each top chain at
+the flip-flop nearest the test pins; lets hold repair use the library's delay cells
+(`flow/scripts/hold_repair.tcl`), at the top only where 50 ps of setup slack stays; repairs hold to
+5 ps at the tree stage and 8 ps at global route, as derived in `doc/plan.rst` (Hold margin); and pads
+the top's early clock-gate branches. `make hold-budget` holds each level to 1,000 and 3,000 hold
+buffers; it counts the resizer's `hold<N>` cells, so the cells that the clock and hold ECOs insert
+under names of their own (`clk_eco_hold_*`, `slew_eco_*`) are not in its count.
 
 The bank's clock-tree stage keeps its own copy of the gate-subtree placement that the top's stage takes from `flow/scripts/clock_leaves.tcl`,
 so that the bank's finished tree stage is not rebuilt for a change of text alone. For the same reason the
@@ -167,11 +108,10 @@ Known weaknesses, each recorded in `runs/r11-top-closure.rst`, `runs/r12-top-clo
   extraction) in the slew ECO and the clock and hold ECOs; and the hold ECO's `centre_of`, which repeats
   `pins_point` of `flow/scripts/route_midpoint.tcl`. Sharing them would change the stamped inputs of
   stages that runs r27 and r28 built, so they stay until those stages are rebuilt for another reason.
-- Before commit `cb6a22d` the tree stage took the clock gates for branch padding in the order of their
-  OpenDB handles, that is, by their addresses in memory, so the top's layout did not repeat from RTL
-  (runs r23 and r26 left each other at the tree stage). The gates are now
-  taken by name; two runs of the tree stage in environments of different sizes gave byte-identical
-  databases (`runs/r27-empty-build.rst`), where the former order gave two different ones.
+- Whether the top's stages after the tree stage repeat from run to run has not been tested. The bank's
+  stages have repeated byte for byte (runs r23 and r26), and the tree stage, which takes the clock gates
+  by name, gave byte-identical databases in two environments of different sizes
+  (`runs/r27-empty-build.rst`).
 
 Known weaknesses of the release 1.1 work, recorded in `runs/r17-hold-census.rst` to
 `runs/r20-release-candidate.rst`:
@@ -200,33 +140,31 @@ page-walk and partition-table cache fills kept from being acknowledged (a failin
 
 ## Targets and results
 
-Figures name the run in `runs/` that produced them; `runs/index.rst` has the table of runs. Run r15's
-figures come from commit `88839d8`, the release commit, built from an empty build folder; the outline
-rows name the runs that fixed the outlines, which r15 keeps. The table is release 1.0's; for the current
-design the bank's figures are r15's but for its hold buffers (r23: 75), and the top's are r25's: sign-off
-setup +9.4 ps at SS and hold +6.6 ps at FF, flat setup +4.4 ps at SS and hold +4.7 ps at FF, flat clock
-insertion 456.9 to 552.0 ps with 95.1 ps of skew, 1,024 hold cells, SLVT share 13.0% at the top and
-23.0% in all (`runs/r25-hold-eco-top.rst`).
+Figures name the run in `runs/` that produced them; `runs/index.rst` has the table of runs. The release
+column is run r15's: commit `88839d8`, the release commit, built from an empty build folder. The
+current design's column is run r29's, at commit `c5f98ef`, on the layouts that the Status describes;
+where r29 ran a check without recording its figures, the column says so. The outline rows name the
+runs that fixed the outlines, which both designs keep.
 
-| target | requirement | measured | run |
+| target | requirement | release 1.0 (r15) | current design (r29) |
 |---|---|---|---|
-| clock | 952 ps (1.05 GHz) at SS, 0.63 V, 100 C | bank: sign-off +0.08 ps; top: sign-off +30.1 ps at SS, both modes; flat across the hierarchy +0.1 ps at SS (top to bank +37.3, bank to top +27.0) | r15 |
-| hold at FF | met | bank +4.5 ps at FF; top sign-off +12.0 ps at FF; flat +4.5 ps at FF (top to bank +39.0, bank to top +49.5) | r15 |
-| lookup hit latency | at most 6 cycles | 6 | bench `test=latency` |
-| sweep of a process-scoped batch | 512 cycles, lookups at full rate | 512 | bench `test=workload` |
-| issue rate | one lookup or EA invalidation per cycle | 100 per 100 cycles | bench `test=throughput` |
-| cells | about 26,000 per bank, 121,000 in all | bank 29,020 (3,749 hold buffers); top 45,226 (11,693 hold buffers); 161,306 in all | r15 (`make slvt-share`; the wire ECO adds no cell) |
-| SLVT share | at most 35% of cells | bank 23.8%, top 9.0%, all 19.7% | r15 (`make slvt-share`) |
-| bank outline | 3:2 at 53% starting utilization | 173.34 x 115.56 um, 52.7% at floorplan, 56.0% routed | r06, r09 |
-| top outline | near-square, channels at most 12 um | 359.80 x 332.64 um (aspect 1.08), 12 um channels | r10 |
-| clock insertion | at most 595 ps, skew within 100 ps | bank 249.1 to 287.7 ps from its pin; flat 418.0 to 506.9 ps, skew 89.0 ps; pclk 44.0 ps | r15 (`make clock-insertion`) |
-| layers | bank M1-M6, top M1-M7, M8 and M9 supply | bank within M6; top within M7, no signal on M8 (sign-off routing check) | r15 |
-| static IR drop | 3% per rail at 1.25 x peak power (0.6% bank, 1.8% top at 1x) | bank 0.26% VDD, 0.24% VSS at 24.75 mW; top 1.01% / 1.43% at 120.6 mW; both levels at 1.25 x 1.594% / 2.085% | r15 sign-off (`runs/r15-ir-peak-workload.rst`) |
-| SRAM power | 3.0 mW per 256x128 and 64x256, 1.0 mW per 256x32 | bank 3.158 to 3.168 mW each (0.2 mW added); top 3.156, 3.155 and 2.967 mW (256x32) | r15 (`make sram-power`) |
-| DRC, LVS | clean | bank: router 0, DRC and LVS pass; top: router 0, DRC passes on the 245 of 1,224 windows that the deck drew, LVS passes; other draws on r16's layouts: bank 9, top 5, all pass | r15, r16 (`runs/r16-drc-seeds.rst`) |
-| scan | full scan, chains balanced | bank 4 chains, 3,617 flops; top 7 chains of 2,996 to 2,997 and one of 55, 21,030 flops with the banks'; both flushes pass | r15 (`make scan-flush-*`) |
-| four-state reset | no control output unknown | passes on the RTL and the synthesized netlists | r15 (`make xcheck`) |
-| bench, coverage and mutants | sign-off function checks | pass at both levels; every surviving mutant is argued equivalent in `runs/function.rst` | r15, CI |
+| clock | 952 ps (1.05 GHz) at SS, 0.63 V, 100 C | bank sign-off +0.08 ps; top sign-off +30.1 ps at SS, both modes; flat across the hierarchy +0.1 ps at SS (top to bank +37.3, bank to top +27.0) | bank sign-off +4.44 ps; top sign-off +13.64 ps at SS; flat +4.4 ps at SS (top to bank +72.4, bank to top +7.8), shift mode passing |
+| hold at FF | met | bank +4.5 ps; top sign-off +12.0 ps; flat +4.5 ps (top to bank +39.0, bank to top +49.5) | bank +6.04 ps; top sign-off +6.93 ps; flat +6.0 ps (top to bank +24.3, bank to top +40.7), shift mode passing |
+| lookup hit latency | at most 6 cycles | 6 (bench `test=latency`) | 6 (bench `test=latency`, sign-off figures) |
+| sweep of a process-scoped batch | 512 cycles, lookups at full rate | 512 (bench `test=workload`) | 512 (bench `test=workload`, sign-off figures) |
+| issue rate | one lookup or EA invalidation per cycle | 100 per 100 cycles (bench `test=throughput`) | 100 per 100 cycles (bench `test=throughput`, sign-off figures) |
+| cells | about 26,000 per bank, 121,000 in all | bank 29,020 (3,749 hold buffers); top 45,226 (11,693 hold buffers); 161,306 in all (`make slvt-share`; the wire ECO adds no cell) | synthesis: bank 22,940, top 28,695 (sign-off figures); top 1,009 hold buffers (`make hold-budget`); the final cell counts were not recorded |
+| SLVT share | at most 35% of cells | bank 23.8%, top 9.0%, all 19.7% (`make slvt-share`) | `make slvt-share` passes; the shares were not recorded |
+| bank outline | 3:2 at 53% starting utilization | 173.34 x 115.56 um, 52.7% at floorplan, 56.0% routed (r06, r09) | the same outline |
+| top outline | near-square, channels at most 12 um | 359.80 x 332.64 um (aspect 1.08), 12 um channels (r10) | the same outline |
+| clock insertion | at most 595 ps, skew within 100 ps | bank 249.1 to 287.7 ps from its pin; flat 418.0 to 506.9 ps, skew 89.0 ps; pclk 44.0 ps (`make clock-insertion`) | top clock at the bank pins 167.6 to 182.2 ps (plan budget 250 ps); flat 400.9 to 485.3 ps, skew 84.4 ps (`make clock-insertion`) |
+| layers | bank M1-M6, top M1-M7, M8 and M9 supply | bank within M6; top within M7, no signal on M8 (sign-off routing check) | sign-off routing check passes at both levels |
+| static IR drop | 3% per rail at 1.25 x peak power (0.6% bank, 1.8% top at 1x) | bank 0.26% VDD, 0.24% VSS at 24.75 mW; top 1.01% / 1.43% at 120.6 mW; both levels at 1.25 x 1.594% / 2.085% (`runs/r15-ir-peak-workload.rst`) | sign-off `ir` passes at both levels, at 24.671 mW a bank and 120.11 mW in all; the drop figures were not recorded (`make ir-record` was not run) |
+| SRAM power | 3.0 mW per 256x128 and 64x256, 1.0 mW per 256x32 | bank 3.158 to 3.168 mW each (0.2 mW added); top 3.156, 3.155 and 2.967 mW (256x32) (`make sram-power`) | `make sram-power` passes; the figures were not recorded |
+| DRC, LVS | clean | bank: router 0, DRC and LVS pass; top: router 0, DRC passes on the 245 of 1,224 windows that the deck drew, LVS passes; other draws on r16's layouts: bank 9, top 5, all pass (`runs/r16-drc-seeds.rst`) | routing, DRC and LVS pass at both levels; DRC on the deck's default draw, 44 of the bank's 216 windows and 245 of the top's 1,224 |
+| scan | full scan, chains balanced | bank 4 chains, 3,617 flops; top 7 chains of 2,996 to 2,997 and one of 55, 21,030 flops with the banks'; both flushes pass (`make scan-flush-*`) | both flushes and `make check-final-targets` pass; the chain lengths were not recorded |
+| four-state reset | no control output unknown | passes on the RTL and the synthesized netlists (`make xcheck`) | passes (`make xcheck`) |
+| bench, coverage and mutants | sign-off function checks | pass at both levels; every surviving mutant is argued equivalent in `runs/function.rst` | pass at both levels, with the same survivors (bank 7 and 102; top 5, 6, 29, 35 and 92) |
 
 ## Building and testing
 

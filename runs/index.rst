@@ -51,7 +51,9 @@ flow changes that r26's misses called for, and ran ``make signoff`` on them
 (``runs/r27-empty-build.rst``); each row is its sign-off run's. Runs r28 and r29 are ``make signoff``
 again in r27's clone and build folder after later flow changes, each rebuilding only the stages whose
 inputs changed (``runs/r28-make-signoff.rst``, ``runs/r29-make-signoff.rst``); each row is its
-sign-off run's.
+sign-off run's. Run r30 is ``make signoff`` from an empty build folder at ``7a23afd``, stopped in the
+top's wire ECO (``runs/r30-empty-build.rst``); its bank row is its sign-off run's, and its top row
+gives the route repair stage's own figures, with the global route's overflow and the router's markers.
 
 .. list-table::
    :header-rows: 1
@@ -574,5 +576,25 @@ sign-off run's.
      - +6.93 (sign-off)
      - 0
      - 0 (sign-off routing passes)
+     - 28,695 (synthesis)
+     - 359.80 x 332.64
+   * - r30
+     - tlb_bank
+     - ``make signoff`` at ``7a23afd`` from an empty build folder; SIGNOFF PASS, 29 passed with ``lock``, output equal to r29's line for line (``runs/r30-empty-build.rst``)
+     - +4.44 (sign-off)
+     - 0
+     - +6.04
+     - 0
+     - 0
+     - 22,940 (synthesis)
+     - 173.34 x 115.56
+   * - r30
+     - sibuyan_tlb
+     - same run, route repair (the run was stopped in the wire ECO); setup, hold and buffer counts as in r27's stage
+     - -0.7
+     - -0.7
+     - +5.1
+     - 34
+     - 2 (router markers)
      - 28,695 (synthesis)
      - 359.80 x 332.64

@@ -32,8 +32,11 @@ The current design is not yet signed off by this project's own rule, which asks 
 one `make signoff` started in an empty build folder. r29's layouts were built in one build folder over
 runs r27 to r29, each stage when its inputs changed (`runs/r29-make-signoff.rst` lists which commit
 built which stage); r29 rebuilt the top's slew ECO and final stage and found every other stage up to
-date by content. One `make signoff` at `c5f98ef` from an empty build folder, a single run of about six
-hours, has not been made. `runs/signoff.csv` holds run r25's top figures, since r29's sign-off runs
+date by content. One `make signoff` of this design from an empty build folder in a single run has not
+been completed. Run r30 (`runs/r30-empty-build.rst`), such a run at `7a23afd`, took 1.8 to 2.8 times
+r27's stage times and was stopped in the top's wire ECO: its bank sign-off output equals r29's line
+for line, and the top's stages up to the route ECO's edits gave the figures of the stages in r29's
+layouts. `runs/signoff.csv` holds run r25's top figures, since r29's sign-off runs
 were not made with `--record`.
 
 Release 1.0 is the design at commit `88839d8` (`runs/release-1.0.rst`), and both its levels are signed
@@ -108,10 +111,12 @@ Known weaknesses, each recorded in `runs/r11-top-closure.rst`, `runs/r12-top-clo
   extraction) in the slew ECO and the clock and hold ECOs; and the hold ECO's `centre_of`, which repeats
   `pins_point` of `flow/scripts/route_midpoint.tcl`. Sharing them would change the stamped inputs of
   stages that runs r27 and r28 built, so they stay until those stages are rebuilt for another reason.
-- Whether the top's stages after the tree stage repeat from run to run has not been tested. The bank's
-  stages have repeated byte for byte (runs r23 and r26), and the tree stage, which takes the clock gates
-  by name, gave byte-identical databases in two environments of different sizes
-  (`runs/r27-empty-build.rst`).
+- Whether the top's stages from the route ECO's reroute on repeat from run to run has not been tested.
+  The bank's stages have repeated byte for byte (runs r23 and r26) and its sign-off output line for line
+  (r30); the tree stage, which takes the clock gates by name, gave byte-identical databases in two
+  environments of different sizes (`runs/r27-empty-build.rst`), and in r30 one whose MD5 begins with
+  the 12 digits that r27 recorded; and r30's global route, route repair and route ECO edits gave r27's
+  figures (`runs/r30-empty-build.rst`).
 
 Known weaknesses of the release 1.1 work, recorded in `runs/r17-hold-census.rst` to
 `runs/r20-release-candidate.rst`:
